@@ -42,7 +42,8 @@ their plusargs (``+test=NAME``).
        run for at least 8 cycles in reset.
      - four-state reset check (``make xcheck``), bench check of no
        ``llr_valid`` before the first pass, sign-off ``gatesim`` from random
-       starts (run 04 found the bench judging outputs before reset)
+       starts (run 04 found the bench judging outputs before reset; passed
+       in runs 05 and 06)
    * - R4
      - A weight-store read waiting behind a weight load when the core
        alone is reset is forgotten by the core while the slave waits for
@@ -77,8 +78,8 @@ their plusargs (``+test=NAME``).
      - high
      - Each clock's port registers form one ungated group held within
        40 ps, with delay added on the early leaf net after the tree.
-     - ``make reports`` at SS and FF (12.4 and 12.6 ps in run 03), sign-off
-       ``clocks`` (run 04)
+     - ``make reports`` at SS and FF (12.4 and 12.6 ps in runs 03 and 06), sign-off
+       ``clocks`` (runs 04 and 06)
    * - R8
      - A hand-built trunk with one pipeline gate over about 2,000 flops
        leaves 85 ps between gated and free registers.
@@ -87,7 +88,7 @@ their plusargs (``+test=NAME``).
        and the extrinsic pair is turned so its clock pins face the channel
        mouth.
      - ``make reports``: 211 ps and 14.6 ps at SS, 130 ps and 13.5 ps at FF
-       with ten clones of the pipeline gate (run 03)
+       with ten clones of the pipeline gate (runs 03 and 06)
    * - R9
      - The weight store stacked above the sample macros needs 131 to
        135 um of core height, and H = 3 gives about 134 um.
@@ -108,7 +109,7 @@ their plusargs (``+test=NAME``).
      - medium
      - ``axi_clk`` arrivals balanced to ``clk``'s mean within 30 ps.
      - ``make reports``: ``axi_clk`` 4.0 ps from ``clk``'s mean, crossing
-       hold at least +28.8 ps at FF (run 03)
+       hold at least +28.8 ps at FF (runs 03 and 06)
    * - R12
      - An extrinsic read a cycle before the sample read hides a latency of
        21 behind a figure of 20.
@@ -132,7 +133,7 @@ their plusargs (``+test=NAME``).
        planned size that synthesis may exceed by half.
      - low
      - Wording only; the locked setting stays at twice the estimate.
-     - sign-off ``size``: 21,059 of 100,000 planned cells (run 04)
+     - sign-off ``size``: 21,059 of 100,000 planned cells (runs 04 and 06)
    * - D1
      - The divider outside the block brings ``axi_clk`` 40 ps after
        ``clk``. A crossing path with 5 ps of hold slack then fails by
@@ -141,7 +142,7 @@ their plusargs (``+test=NAME``).
      - The integration notes hold the port-to-port offset to 20 ps in
        either direction, and the constraints add it to the inter-clock
        uncertainty (47 ps setup, 28 ps hold).
-     - ``func`` constraints, sign-off ``slack`` and ``sdc`` (run 04)
+     - ``func`` constraints, sign-off ``slack`` and ``sdc`` (runs 04 and 06)
    * - D2
      - Software rewrites set 3 while the queued pass names it. The pass
        loads rows 0 and 1 new and rows 2 and 3 old, and nothing reports

@@ -249,8 +249,8 @@ read-only registers are ignored with OKAY.
    * - ``QUEUE_OVERFLOW``
      - a ``COMMAND`` write finds the queue full
    * - ``WEIGHT_CONFLICT``
-     - a write to ``WEIGHTS`` falls in a set named by a queued command or by
-       the pass that is loading its weights
+     - a write to ``WEIGHTS`` completes in the store while its set is named
+       by a queued command or by the pass that is loading its weights
 
 Weight sets
 -----------
@@ -362,6 +362,12 @@ Collisions
        that no queued or loading command names, or the pass may run with a
        set that is partly old and partly new. A set written while its pass
        runs takes effect at the next pass that loads it.
+   * - ``WEIGHTS`` write to the set of the pass that is loading it, held
+       until the four rows are loaded
+     - Done once the load has ended, so the pass runs with the old set and
+       the write takes effect at the next pass that loads it.
+       ``WEIGHT_CONFLICT`` is set only if a queued command names the same
+       set, since the bit is judged in the cycle the write completes.
    * - ``CAUSE`` clear in the cycle of a new event on that bit
      - The bit stays set.
    * - Write and read valid in the same cycle

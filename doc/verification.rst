@@ -110,3 +110,10 @@ Not tested
 - The clear of a ``CAUSE`` bit racing a new event can only be checked from
   outside for the bit staying set and ``irq`` not falling at the sampled
   offsets. A one-cycle dip between ``axi_clk`` edges would not be seen.
+- ``WEIGHT_CONFLICT`` for a write to the loading pass's own set that is
+  taken within the four store reads of its load. The interface fixes the
+  bit as clear when the write completes after the load (Collisions table);
+  the weight-load run checks that the pass runs with the old set there,
+  but accepts the bit either way for writes taken in that window. It
+  checks the bit set for every write that reaches the pass, and clear for
+  every write taken after the load.

@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Slack is the worst at the SS
 corner for setup and the FF corner for hold, with ideal clocks before the
-tree. Area is the standard-cell area without fill and taps.
+tree and propagated clocks after it. Area is the standard-cell area without fill and taps.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +72,27 @@ tree. Area is the standard-cell area without fill and taps.
      - 0
      - 3,626
 
+   * - 05 bench reset fix
+     - 742293f
+     - sign-off ``bench`` and ``gatesim`` on the layout of run 04
+     - +24.6
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 3,626
+   * - 06 whole sign-off, clean checkout
+     - 742293f
+     - sign-off, SIGNOFF PASS
+     - +24.6
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 3,626
+
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
-``03_backend_bringup.rst``, ``04_first_signoff.rst``. ``signoff.csv`` holds
+``03_backend_bringup.rst``, ``04_first_signoff.rst``,
+``05_bench_reset_fix.rst``, ``06_whole_signoff.rst``. ``signoff.csv`` holds
 the figures of the last whole sign-off run, which sign-off's ``record``
 check compares against.
