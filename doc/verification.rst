@@ -110,10 +110,10 @@ Not tested
 - The clear of a ``CAUSE`` bit racing a new event can only be checked from
   outside for the bit staying set and ``irq`` not falling at the sampled
   offsets. A one-cycle dip between ``axi_clk`` edges would not be seen.
-- ``WEIGHT_CONFLICT`` for a write to the loading pass's own set that is
-  taken within the four store reads of its load. The interface fixes the
-  bit as clear when the write completes after the load (Collisions table);
-  the weight-load run checks that the pass runs with the old set there,
-  but accepts the bit either way for writes taken in that window. It
-  checks the bit set for every write that reaches the pass, and clear for
-  every write taken after the load.
+- A write to the loading pass's own set that the load holds back while a
+  second queued command names the same set, which the interface says sets
+  ``WEIGHT_CONFLICT``. No run queues such a command. In the ``crossing``
+  run's weight-load sweep the triggered pass is the only command, and there
+  the bit is predicted at each offset. It must be set when the write reached
+  the pass, and clear when the load held the write back or the write came
+  after the load. The sweep must include at least one held write.

@@ -2163,6 +2163,7 @@ module nnd_tb;
     bit write_before = 0;
     bit write_after = 0;
     bit write_held = 0;
+    bit write_waited = 0;
     int status_offsets [12] = '{-10, -9, -3, -2, -1, 0, 1, 2, 3, 4, 7, 8};
     logic [31:0] data;
     logic [1:0] response;
@@ -2362,8 +2363,10 @@ module nnd_tb;
     // Writes to the set of the triggered pass, one cycle apart across its
     // weight load. A write answered before the load must reach the pass, one
     // taken once the load has begun must not, and a write that reaches the
-    // pass must set WEIGHT_CONFLICT. A write taken after the four rows were
-    // read must leave it clear.
+    // pass must set WEIGHT_CONFLICT. The triggered pass is the only command,
+    // so once it has started no queued command names its set. A write that
+    // the load holds back, or that comes after it, completes with no command
+    // naming the set and must leave the bit clear.
     for (int offset = -8; offset < 8; offset++) begin
       int id;
       longint load_first;
@@ -2418,6 +2421,10 @@ module nnd_tb;
           write_after = 1;
           if (conflict)
             fail("WEIGHT_CONFLICT set by a write taken after the weight load");
+        end else if (!took_new) begin
+          write_waited = 1;
+          if (conflict)
+            fail("WEIGHT_CONFLICT set by a write held until the weight load ended");
         end
         if (took_new && done_answer[id] >= load_first)
           write_held = 1;
@@ -2425,8 +2432,8 @@ module nnd_tb;
       core_reset(1);
       steps(10);
     end
-    if (!write_before || !write_after || !write_held)
-      fail("the writes did not reach both sides of the weight load and the cycles just before it");
+    if (!write_before || !write_after || !write_held || !write_waited)
+      fail("the writes did not reach both sides of the weight load, the cycles just before it and the load itself");
   endtask
 
   function automatic bit first_llrs_match(int count);
