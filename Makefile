@@ -168,7 +168,7 @@ ci-early: $(BUILD)/6_dplace.def
 # counts as open, as does the command's own OPEN verdict.
 SIGNOFF_FROM_CLEAN ?= 1
 SIGNOFF_BUILD    = synth floorplan scan gplace stitch place cts route $(if $(filter 1,$(ECO)),eco) final gds handoff
-SIGNOFF_CHECKS   = signoff-command scan-sim xcheck reports check-floorplan check-slices
+SIGNOFF_CHECKS   = signoff-command scan-sim xcheck reports check-floorplan check-slices test-backend-checks
 SIGNOFF_RTL_ONLY = xcheck
 SIGNOFF_STEPS    = $(SIGNOFF_OUT)/make_signoff
 SIGNOFF_TABLE    = $(SIGNOFF_OUT)/make_signoff.txt
