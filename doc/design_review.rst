@@ -43,7 +43,7 @@ their plusargs (``+test=NAME``).
      - four-state reset check (``make xcheck``), bench check of no
        ``llr_valid`` before the first pass, sign-off ``gatesim`` from random
        starts (run 04 found the bench judging outputs before reset; passed
-       in runs 05 and 06)
+       in runs 05 to 07)
    * - R4
      - A weight-store read waiting behind a weight load when the core
        alone is reset is forgotten by the core while the slave waits for
@@ -78,8 +78,8 @@ their plusargs (``+test=NAME``).
      - high
      - Each clock's port registers form one ungated group held within
        40 ps, with delay added on the early leaf net after the tree.
-     - ``make reports`` at SS and FF (12.4 and 12.6 ps in runs 03 and 06), sign-off
-       ``clocks`` (runs 04 and 06)
+     - ``make reports`` at SS and FF (12.4 and 12.6 ps in runs 03, 06 and 07), sign-off
+       ``clocks`` (runs 04, 06 and 07)
    * - R8
      - A hand-built trunk with one pipeline gate over about 2,000 flops
        leaves 85 ps between gated and free registers.
@@ -88,7 +88,7 @@ their plusargs (``+test=NAME``).
        and the extrinsic pair is turned so its clock pins face the channel
        mouth.
      - ``make reports``: 211 ps and 14.6 ps at SS, 130 ps and 13.5 ps at FF
-       with ten clones of the pipeline gate (runs 03 and 06)
+       with ten clones of the pipeline gate (runs 03, 06 and 07)
    * - R9
      - The weight store stacked above the sample macros needs 131 to
        135 um of core height, and H = 3 gives about 134 um.
@@ -109,7 +109,7 @@ their plusargs (``+test=NAME``).
      - medium
      - ``axi_clk`` arrivals balanced to ``clk``'s mean within 30 ps.
      - ``make reports``: ``axi_clk`` 4.0 ps from ``clk``'s mean, crossing
-       hold at least +28.8 ps at FF (runs 03 and 06)
+       hold at least +28.8 ps at FF (runs 03, 06 and 07)
    * - R12
      - An extrinsic read a cycle before the sample read hides a latency of
        21 behind a figure of 20.
@@ -133,7 +133,7 @@ their plusargs (``+test=NAME``).
        planned size that synthesis may exceed by half.
      - low
      - Wording only; the locked setting stays at twice the estimate.
-     - sign-off ``size``: 21,059 of 100,000 planned cells (runs 04 and 06)
+     - sign-off ``size``: 21,059 of 100,000 planned cells (runs 04, 06 and 07)
    * - D1
      - The divider outside the block brings ``axi_clk`` 40 ps after
        ``clk``. A crossing path with 5 ps of hold slack then fails by
@@ -142,7 +142,7 @@ their plusargs (``+test=NAME``).
      - The integration notes hold the port-to-port offset to 20 ps in
        either direction, and the constraints add it to the inter-clock
        uncertainty (47 ps setup, 28 ps hold).
-     - ``func`` constraints, sign-off ``slack`` and ``sdc`` (runs 04 and 06)
+     - ``func`` constraints, sign-off ``slack`` and ``sdc`` (runs 04, 06 and 07)
    * - D2
      - Software rewrites set 3 while the queued pass names it. The pass
        loads rows 0 and 1 new and rows 2 and 3 old, and nothing reports

@@ -90,9 +90,19 @@ tree and propagated clocks after it. Area is the standard-cell area without fill
      - 0
      - 0
      - 3,626
+   * - 07 whole sign-off after the conflict check
+     - 34ac26a
+     - sign-off, SIGNOFF PASS
+     - +24.6
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 3,626
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``03_backend_bringup.rst``, ``04_first_signoff.rst``,
-``05_bench_reset_fix.rst``, ``06_whole_signoff.rst``. ``signoff.csv`` holds
+``05_bench_reset_fix.rst``, ``06_whole_signoff.rst``,
+``07_signoff_after_bench.rst``. ``signoff.csv`` holds
 the figures of the last whole sign-off run, which sign-off's ``record``
 check compares against.
