@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 42000
 
 [limits]
 ir_drop_pct = 2.0
@@ -60,3 +60,8 @@ max = 4608
 figure = "sustained_llr_per_cycle"
 value = "36864 / bench_cycles"
 min = 0.99
+
+[[goal]]
+figure = "die_area_um2"
+min = 26000
+max = 26151
