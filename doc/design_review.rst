@@ -22,8 +22,8 @@ their plusargs (``+test=NAME``).
        pass would run one sector off.
      - high
      - A first-iteration pass never waits for, reads or frees a frame.
-     - bench ``workload`` (the decoder model writes X2's frame during Y1),
-       ``frames`` (FIFO level after each pass)
+     - bench ``workload`` (the decoder model writes X2's frame during Y1)
+       and ``fifo`` (frame level after each pass), passed in run 07
    * - R2
      - A request held for one ``axi_clk`` cycle is seen at two ``clk``
        edges and pushes two passes. A one-cycle completion on an odd
@@ -33,7 +33,7 @@ their plusargs (``+test=NAME``).
        differs, and a response is held until the next one.
      - bench ``crossing`` (back-to-back commands and cause clears,
        weight-store reads at every offset of a weight load after resets
-       released on even and odd edges)
+       released on even and odd edges), passed in run 07
    * - R3
      - A pipeline gate enabled only while a pass runs gives the valid bits
        no edge in reset, so ``llr_valid`` rises before any pass.
@@ -51,7 +51,9 @@ their plusargs (``+test=NAME``).
      - high
      - The slave answers a handed-over transfer with SLVERR on a core
        reset. The AXI reset clears the request staging in ``nnd_regs``.
-     - bench ``reset_core``, ``reset_axi``
+     - bench ``reset_waiting`` (a read, a write and a command held
+       behind a weight load when either reset arrives), ``core_reset`` and
+       ``axi_reset``, passed in run 07
    * - R5
      - ``ext_ready`` loaded at the edge where the FIFO's reset begins
        accepts a beat that the reset drops. The slave sees the core reset
@@ -59,8 +61,8 @@ their plusargs (``+test=NAME``).
      - high
      - Early taps of the core reset synchronizer for ``ext_ready`` and
        for the slave's view of the core reset.
-     - bench ``reset_core``, ``reset_axi`` (valid held on every port,
-       resets on even and odd edges)
+     - bench ``core_reset`` and ``axi_reset`` (valid held on every port,
+       resets on and between ``axi_clk`` edges), passed in run 07
    * - R6
      - The decoder has sent 100 of 256 beats when the core alone is reset.
        The FIFO then counts the rest of that frame and the start of the
@@ -69,8 +71,8 @@ their plusargs (``+test=NAME``).
      - ``ext_ready`` stays low after a core reset until software sets
        ``EXT_ENABLE``. The integration notes require the decoder side to
        share ``rst_n`` and restart at a frame boundary.
-     - bench ``reset_core`` (reset at beat 100 and at LLR 1,000, then a
-       bit-exact pass with extrinsics)
+     - bench ``core_reset`` (reset at beat 100 and near LLR 1,000, then a
+       bit-exact pass with extrinsics), passed in run 07
    * - R7
      - Port registers near the clock entry arrive 60 ps before those 220 um
        east, so their mean lies 49 ps from the early group, outside
@@ -101,8 +103,8 @@ their plusargs (``+test=NAME``).
      - medium
      - Each gate has its own enable (capture: slot CAPTURING and
        ``fe_valid``).
-     - bench ``workload`` first pass, ``collisions`` (sector captured while
-       idle, its pass queued later)
+     - bench ``workload`` first pass and ``collisions`` (sector captured
+       while idle, its pass queued later), passed in run 07
    * - R11
      - ``clk`` registers at 270 ps and ``axi_clk`` registers at 420 ps cost
        about 130 ps of hold delay on every crossing bit.
@@ -115,14 +117,14 @@ their plusargs (``+test=NAME``).
        21 behind a figure of 20.
      - low
      - Latency counts from the earlier of the two reads.
-     - bench ``workload`` (``first_llr_cycles``)
+     - bench ``workload`` (``first_llr_cycles`` 15 in run 07)
    * - R13
      - A 15-bit layer-one sum wraps 23,551 to -9,217.
      - low
      - Layer one is 16 bits at every H, layer two 15 bits up to H = 4 and
        16 at H = 5.
-     - bench ``arith`` (extreme sums) at H = 4, and at H = 5 by
-       ``make bench-h5``
+     - bench ``arith`` (extreme sums) at the default H = 5 in sign-off
+       (run 07), and at H = 3 and 4 by ``make bench-sizes`` in CI
    * - R14
      - Scan outputs toggle in ``func`` with no output delay.
      - low
@@ -132,8 +134,9 @@ their plusargs (``+test=NAME``).
      - The plan called the sign-off cell setting a ceiling, while it is a
        planned size that synthesis may exceed by half.
      - low
-     - Wording only; the locked setting stays at twice the estimate.
-     - sign-off ``size``: 21,059 of 100,000 planned cells (runs 04, 06 and 07)
+     - The planned size is corrected to the first synthesis at H = 5, about
+       21,000 cells, and the setting is 42,000, twice that (run 01).
+     - sign-off ``size`` against 42,000 (run 08)
    * - D1
      - The divider outside the block brings ``axi_clk`` 40 ps after
        ``clk``. A crossing path with 5 ps of hold slack then fails by
@@ -159,5 +162,5 @@ their plusargs (``+test=NAME``).
      - ``nnd_regs`` carries out nothing from the edge after the early tap
        rises, and the slave decides SLVERR only from its registered view
        of that tap, so an acknowledge that was already given wins.
-     - bench ``reset_core`` (a weight-store write waiting behind a weight
-       load)
+     - bench ``reset_waiting`` (a weight-store write waiting behind a
+       weight load when the core reset arrives), passed in run 07

@@ -348,9 +348,15 @@ Size
 ----
 
 Trial synthesis (run 01) gave 14,896, 17,936 and 20,935 cells at H = 3, 4
-and 5, under half the estimate of about 50,000 at every size. H = 5 comes
-nearest, so it is the design's size. With scan flops at their own area the
-cells take 3,375 um2, which with the macros sizes the core at 54% to
-199.15 x 124.20 um. The die adds a margin of 2.16 um all round (the
-smallest common multiple of the row height, the site and the M1 to M5
-pitches), so it is 203.47 x 128.52 um.
+and 5, under half the first estimate of about 50,000 at every size, with
+every unit at full width. H = 5 comes nearest, so it is the design's size,
+and the planned size is corrected to about 21,000 synthesized and 24,000
+placed cells. The sign-off setting ``cells`` is 42,000, twice the corrected
+figure, and its size check lets synthesis hold up to 1.5 times the setting.
+
+With scan flops at their own area the cells take 3,375 um2, which with the
+macros sizes the core at 54% to 199.15 x 124.20 um. The die adds a margin
+of 2.16 um all round (the smallest common multiple of the row height, the
+site and the M1 to M5 pitches), so it is 203.47 x 128.52 um, or
+26,150 um2. The outline froze with the RTL, and the die area is a
+sign-off goal of 26,000 to 26,151 um2.
