@@ -15,7 +15,7 @@ BACKEND_COMMON = flow/corners.tcl flow/constraints.tcl flow/scan_enable.tcl flow
 ECO         ?= 0
 FINAL_FROM   = $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB))
 
-.PHONY: cts route eco final gds reports test-backend-checks
+.PHONY: cts route eco final gds reports endpoints test-backend-checks
 
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
@@ -29,10 +29,10 @@ $(CTS_DB): $(DPLACE_DB) flow/clock_tree.tcl flow/clock_arrivals.tcl $(BACKEND_CO
 $(ROUTE_DB): $(CTS_DB) flow/route.tcl $(BACKEND_COMMON)
 	$(call run_stage,flow/route.tcl,$<)
 
-$(ECO_DB): $(ROUTE_DB) flow/eco.tcl $(BACKEND_COMMON)
+$(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/via_resistance.tcl $(BACKEND_COMMON)
 	$(call run_stage,flow/eco.tcl,$<)
 
-$(FINAL_DB): $(FINAL_FROM) flow/final.tcl $(BACKEND_COMMON)
+$(FINAL_DB): $(FINAL_FROM) flow/final.tcl flow/via_resistance.tcl $(BACKEND_COMMON)
 	$(call run_stage,flow/final.tcl,$<)
 
 # PICTURE AND GDS
@@ -96,3 +96,15 @@ doc/images/nnd_layout.png: $(FINAL_DEF) flow/picture.tcl
 	DEF=$(FINAL_DEF) IMAGE=$@ WIDTH=600 HIDE_WIRES=1 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS)/readme_picture.log 2>&1 \
 	  || { tail -n 30 $(LOGS)/readme_picture.log; exit 1; }
+
+# WORST ENDPOINTS
+# The worst setup endpoints at SS and hold endpoints at FF in each mode, with
+# their class and logic depth, for the run records.
+endpoints: $(FINAL_DEF)
+	mkdir -p $(REPORTS)
+	for mode in func shift; do \
+	  for corner in ss ff; do \
+	    DEF=$(FINAL_DEF) CORNER=$$corner SDC_FILE=constraints/nnd_$$mode.sdc $(MEASURE) scripts/report_endpoints.tcl \
+	      > $(REPORTS)/endpoints_$${mode}_$$corner.txt 2>&1 || { tail -n 20 $(REPORTS)/endpoints_$${mode}_$$corner.txt; exit 1; }; \
+	  done; \
+	done

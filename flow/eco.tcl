@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 # PARASITICS
 # The round is timed on wires extracted from the routed design.
 set spef [file rootname $::env(OUT_DB)]_input.spef
+source flow/via_resistance.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef $spef
 read_spef $spef

@@ -22,6 +22,7 @@ write_verilog $final.v
 
 # PARASITICS
 # One set of extraction rules serves both corners.
+source flow/via_resistance.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef $final.spef
 read_spef $final.spef

@@ -54,7 +54,7 @@ $(MODEL_SDC): $(SDC_FUNC)
 	grep -v '^\s*set_driving_cell' $< > $@
 	! grep -q 'set_driving_cell' $@
 
-$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_FROM_DB) $(MODEL_SDC) flow/handoff_corner.tcl \
+$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_FROM_DB) $(MODEL_SDC) flow/handoff_corner.tcl flow/via_resistance.tcl \
                                                   flow/constraints.tcl
 	$(call handoff_step,corner_$*,CORNER=$* IN_DB=$< SDC_FILE=$(MODEL_SDC) \
 	  OUT_LIB=$(HANDOFF)/$(TOP)_$*.lib OUT_SPEF=$(HANDOFF)/$(TOP)_$*.spef $(PNR_RUN) flow/handoff_corner.tcl)

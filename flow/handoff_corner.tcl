@@ -16,6 +16,7 @@ read_db $::env(IN_DB)
 # The kit has one set of extraction rules, so every corner's file carries the
 # same values. Each session extracts its own, so that its view is timed on
 # exactly the file that is handed off.
+source flow/via_resistance.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef $::env(OUT_SPEF)
 read_spef $::env(OUT_SPEF)

@@ -37,6 +37,7 @@ if {[catch {
     # both corners.
     set spef [file join [file dirname $::env(DEF)] reports clocks.spef]
     file mkdir [file dirname $spef]
+    source flow/via_resistance.tcl
     extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
     write_spef $spef
     read_spef $spef
