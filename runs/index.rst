@@ -71,7 +71,6 @@ tree and propagated clocks after it. Area is the standard-cell area without fill
      - 0
      - 0
      - 3,626
-
    * - 05 bench reset fix
      - 742293f
      - sign-off ``bench`` and ``gatesim`` on the layout of run 04
@@ -99,10 +98,29 @@ tree and propagated clocks after it. Area is the standard-cell area without fill
      - 0
      - 0
      - 3,626
+   * - 08 whole sign-off on the changed limits, and ``--release``
+     - 207577a
+     - sign-off, SIGNOFF PASS twice
+     - +24.6
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 3,626
+   * - 09 what limits the closed layout
+     - 207577a, report a5754d6
+     - endpoint reports on the layout of run 08
+     - +24.6
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 3,626
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``03_backend_bringup.rst``, ``04_first_signoff.rst``,
 ``05_bench_reset_fix.rst``, ``06_whole_signoff.rst``,
-``07_signoff_after_bench.rst``. ``signoff.csv`` holds
+``07_signoff_after_bench.rst``, ``08_signoff_new_limits.rst``,
+``09_closed_layout.rst``. ``signoff.csv`` holds
 the figures of the last whole sign-off run, which sign-off's ``record``
 check compares against.
