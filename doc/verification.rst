@@ -55,7 +55,17 @@ Bench runs
    * - ``crossing``
      - Back-to-back command writes and cause clears, and weight-store
        reads at every offset of a weight load after core resets released
-       on even and odd edges
+       on even and odd edges. Writes to the loading pass's own set are
+       swept across its weight load, one cycle apart with the pass alone
+       and two apart with a second command queued behind it for the same
+       set or for another. A write answered before the load must reach the pass and
+       one taken once the load has begun must not, and the queued pass
+       must run with the new words. Both passes are compared whole with the
+       model. ``WEIGHT_CONFLICT`` must be set by a write that reaches the
+       pass. A write that the load holds back, or that comes after it, must
+       set the bit when the queued command names the same set and leave it
+       clear otherwise. The run fails unless every sweep has writes before,
+       during and after the load.
    * - ``fifo``
      - The extrinsic FIFO level after each pass, and a first-iteration pass
        while a frame completes
@@ -110,10 +120,3 @@ Not tested
 - The clear of a ``CAUSE`` bit racing a new event can only be checked from
   outside for the bit staying set and ``irq`` not falling at the sampled
   offsets. A one-cycle dip between ``axi_clk`` edges would not be seen.
-- A write to the loading pass's own set that the load holds back while a
-  second queued command names the same set, which the interface says sets
-  ``WEIGHT_CONFLICT``. No run queues such a command. In the ``crossing``
-  run's weight-load sweep the triggered pass is the only command, and there
-  the bit is predicted at each offset. It must be set when the write reached
-  the pass, and clear when the load held the write back or the write came
-  after the load. The sweep must include at least one held write.

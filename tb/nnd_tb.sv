@@ -342,6 +342,7 @@ module nnd_tb;
   bit     cross_check_model = 0;
   bit     weight_reads_are_loads = 0;
   byte    captured_llr [POSITIONS];   // LLRs of the running pass as they came
+  byte    finished_llr [POSITIONS];   // LLRs of the last pass to end
   bit     record_weight_reads = 0;
   longint weight_read_edges [$];
   bit     watch_irq = 0;
@@ -416,6 +417,7 @@ module nnd_tb;
     passes_done++;
     if (passes_started <= 64)
       pass_last_llr[passes_started - 1] = cycle;
+    finished_llr = captured_llr;
     set_cause(PASS_DONE);
     if (!running.first && frames_complete.size() > 0) begin
       void'(frames_complete.pop_front());
@@ -1848,7 +1850,6 @@ module nnd_tb;
   localparam int PROBE_COMMAND = 2;
   localparam int PROBE_STATUS = 3;
   localparam int PROBE_OWN_SET = 4;
-  localparam int COMPARED_LLRS = 64;   // LLRs that tell which weights a pass loaded
 
   // Word 0 of the first row of set 3, the set of the triggered pass.
   localparam logic [11:0] OWN_SET_WORD = WEIGHTS | 12'((4 * 3) << 5);
@@ -2160,16 +2161,16 @@ module nnd_tb;
     bit load_seen = 0;
     bit read_before = 0;
     bit read_after = 0;
-    bit write_before = 0;
-    bit write_after = 0;
-    bit write_held = 0;
-    bit write_waited = 0;
+    int write_before = 0;
+    int write_after = 0;
+    int write_held = 0;
+    int write_waited = 0;
     int status_offsets [12] = '{-10, -9, -3, -2, -1, 0, 1, 2, 3, 4, 7, 8};
     logic [31:0] data;
     logic [1:0] response;
 
     phase = "crossing setup";
-    cycle_limit = 170000;
+    cycle_limit = 500000;
     setup_random_data(32'hC0DE_0005);
     write_okay(IRQ_ENABLE, 6'h3F);
 
@@ -2360,85 +2361,126 @@ module nnd_tb;
     if (!read_before || !read_after)
       fail("the STATUS reads did not reach both sides of the weight load");
 
-    // Writes to the set of the triggered pass, one cycle apart across its
-    // weight load. A write answered before the load must reach the pass, one
-    // taken once the load has begun must not, and a write that reaches the
-    // pass must set WEIGHT_CONFLICT. The triggered pass is the only command,
-    // so once it has started no queued command names its set. A write that
-    // the load holds back, or that comes after it, completes with no command
-    // naming the set and must leave the bit clear.
-    for (int offset = -8; offset < 8; offset++) begin
-      int id;
-      longint load_first;
-      weight_set_t old_set;
-      weight_set_t new_set;
-      bit took_old;
-      bit took_new;
-      bit conflict;
-      phase = $sformatf("write to the loading set %0d cycles into its weight load", offset);
-      old_set = set_vector(3);
-      new_set = old_set;
-      new_set[31:0] = ~old_set[31:0];
-      arm_trigger(0, 0, 0);
-      cause_uncertain[WEIGHT_CONFLICT] = 1;
-      weight_read_edges.delete();
-      record_weight_reads = 1;
-      post_into_load(offset, PROBE_OWN_SET, id);
-      wait_done(id, 400);
-      wait_llr(COMPARED_LLRS);
-      record_weight_reads = 0;
-      load_first = load_start();
-      reg_read(CAUSE, data, response);
-      conflict = data[WEIGHT_CONFLICT];
-
-      // Weights the pass ran with
-      compute_expected(0, 0, 0, old_set);
-      took_old = first_llrs_match(COMPARED_LLRS);
-      compute_expected(0, 0, 0, new_set);
-      took_new = first_llrs_match(COMPARED_LLRS);
-      if (trace)
-        $display("%s: taken %0d, answered %0d cycles after the load's first read, new set %0d, conflict %0d",
-                 phase, done_accept[id] - load_first, done_answer[id] - load_first, took_new, conflict);
-
-      if (took_old == took_new)
-        fail(took_old ? "the written word does not change the first LLRs"
-                      : "the first LLRs match neither the old nor the new set");
-      if (done_resp[id] != OKAY)
-        fail($sformatf("write answered %0d", done_resp[id]));
-      if (took_new && !conflict)
-        fail("a write that reached the loading pass left WEIGHT_CONFLICT clear");
-      if (load_first < 0) begin
-        fail("no weight load of four store reads seen");
-      end else begin
-        if (done_answer[id] < load_first) begin
-          write_before = 1;
-          if (!took_new)
-            fail("a write answered before the weight load did not reach the pass");
+    // Writes to set 3, the set of the triggered pass, one cycle apart across
+    // its weight load. The pass runs alone, then with a second command queued
+    // behind it for set 3 and then for set 12. A write answered before the
+    // load must reach the pass, and one taken once the load has begun must
+    // not. The queued pass loads after every write has completed, so it must
+    // run with the new words. WEIGHT_CONFLICT is judged in the cycle the write
+    // completes. It must be set by a write that reaches the pass and by every
+    // write while a command for set 3 waits, and clear otherwise. A case with
+    // a command queued runs two whole passes, so only every other offset is
+    // taken there to keep the run short.
+    for (int arrangement = 0; arrangement < 3; arrangement++) begin
+      int queued_set = arrangement == 0 ? -1 : arrangement == 1 ? 3 : 12;
+      string arranged = arrangement == 0 ? string'("alone")
+                                         : $sformatf("with a command for set %0d queued", queued_set);
+      write_before = 0;
+      write_after = 0;
+      write_held = 0;
+      write_waited = 0;
+      for (int offset = -8; offset < 8; offset += queued_set < 0 ? 1 : 2) begin
+        int id;
+        longint load_first;
+        longint passes_before;
+        weight_set_t old_set;
+        weight_set_t new_set;
+        weight_set_t queued_weights;
+        bit took_old;
+        bit took_new;
+        bit conflict;
+        bit same_set_queued = queued_set == 3;
+        phase = $sformatf("write to the loading set %0d cycles into its weight load, %s", offset, arranged);
+        old_set = set_vector(3);
+        new_set = old_set;
+        new_set[31:0] = ~old_set[31:0];
+        arm_trigger(0, 0, 0);
+        if (queued_set >= 0) begin
+          queue_pass(0, queued_set, 1, 0, -1, 0);
+          check_status("with two commands queued");
         end
-        if (done_accept[id] >= load_first && took_new)
-          fail("a write taken after the weight load began reached the pass");
-        if (done_accept[id] > load_first + 4) begin
-          write_after = 1;
-          if (conflict)
-            fail("WEIGHT_CONFLICT set by a write taken after the weight load");
-        end else if (!took_new) begin
-          write_waited = 1;
-          if (conflict)
-            fail("WEIGHT_CONFLICT set by a write held until the weight load ended");
+        cause_uncertain[WEIGHT_CONFLICT] = 1;
+        weight_read_edges.delete();
+        record_weight_reads = 1;
+        passes_before = passes_done;
+        post_into_load(offset, PROBE_OWN_SET, id);
+        wait_done(id, 400);
+        wait_passes(passes_before + 1);
+        record_weight_reads = 0;
+        load_first = load_start();
+
+        // Weights the loading pass ran with
+        compute_expected(0, 0, 0, old_set);
+        took_old = finished_llrs_match();
+        compute_expected(0, 0, 0, new_set);
+        took_new = finished_llrs_match();
+        reg_read(CAUSE, data, response);
+        conflict = data[WEIGHT_CONFLICT];
+        if (trace)
+          $display("%s: taken %0d, answered %0d cycles after the load's first read, new set %0d, conflict %0d",
+                   phase, done_accept[id] - load_first, done_answer[id] - load_first, took_new, conflict);
+
+        if (took_old == took_new)
+          fail(took_old ? "the written word does not change the loading pass's LLRs"
+                        : "the loading pass's LLRs match neither the old nor the new set");
+        if (done_resp[id] != OKAY)
+          fail($sformatf("write answered %0d", done_resp[id]));
+        if (took_new && !conflict)
+          fail("a write that reached the loading pass left WEIGHT_CONFLICT clear");
+        if (load_first < 0) begin
+          fail("no weight load of four store reads seen");
+        end else begin
+          if (done_answer[id] < load_first) begin
+            write_before++;
+            if (!took_new)
+              fail("a write answered before the weight load did not reach the pass");
+          end
+          if (done_accept[id] >= load_first && took_new)
+            fail("a write taken after the weight load began reached the pass");
+          if (done_accept[id] > load_first + 4) begin
+            write_after++;
+            if (conflict != same_set_queued)
+              fail(conflict ? "WEIGHT_CONFLICT set by a write taken after the weight load"
+                            : "WEIGHT_CONFLICT clear after a write taken after the weight load to a set still queued");
+          end else if (!took_new) begin
+            write_waited++;
+            if (conflict != same_set_queued)
+              fail(conflict ? "WEIGHT_CONFLICT set by a write held until the weight load ended"
+                            : "WEIGHT_CONFLICT clear after a write held by the weight load to a set still queued");
+          end
+          if (took_new && done_answer[id] >= load_first)
+            write_held++;
         end
-        if (took_new && done_answer[id] >= load_first)
-          write_held = 1;
+
+        // The queued pass loads after the write has completed.
+        if (queued_set >= 0) begin
+          wait_passes(passes_before + 2);
+          queued_weights = same_set_queued ? new_set : set_vector(queued_set);
+          compute_expected(0, -1, 1, queued_weights);
+          if (!finished_llrs_match())
+            fail($sformatf("the queued pass's LLRs differ from the model with %s", same_set_queued
+                           ? string'("the new set 3") : $sformatf("set %0d", queued_set)));
+          if (same_set_queued) begin
+            compute_expected(0, -1, 1, old_set);
+            if (finished_llrs_match())
+              fail("the written word does not change the queued pass's LLRs");
+          end
+        end
+        core_reset(1);
+        steps(10);
       end
-      core_reset(1);
-      steps(10);
+      if (!write_before || !write_after || !write_held || !write_waited)
+        fail($sformatf("the writes %s did not reach both sides of the weight load, %s", arranged,
+                       "the cycles just before it and the load itself"));
+      $display("writes to the loading set %s: %0d answered before its load, %0d during it, %0d held by it, %0d after it",
+               arranged, write_before, write_held, write_waited, write_after);
     end
-    if (!write_before || !write_after || !write_held || !write_waited)
-      fail("the writes did not reach both sides of the weight load, the cycles just before it and the load itself");
   endtask
 
-  function automatic bit first_llrs_match(int count);
-    for (int n = 0; n < count; n++)
-      if (captured_llr[n] != model_llr[n])
+  // Compares the last pass to end with the bench model.
+  function automatic bit finished_llrs_match();
+    for (int n = 0; n < POSITIONS; n++)
+      if (finished_llr[n] != model_llr[n])
         return 0;
     return 1;
   endfunction
