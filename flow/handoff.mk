@@ -6,6 +6,7 @@ HANDOFF          = $(BUILD)/handoff
 HANDOFF_WORK     = $(HANDOFF)/work
 HANDOFF_TIMES    = $(HANDOFF)/times.txt
 HANDOFF_FROM_DB ?= $(BUILD)/final.odb
+HANDOFF_FROM_DEF ?= $(BUILD)/final.def
 HANDOFF_FROM_GDS ?= $(BUILD)/final.gds
 HANDOFF_CORNERS  = ss tt ff
 
@@ -48,16 +49,28 @@ $(HANDOFF_LEF) $(HANDOFF_NETLIST) &: $(HANDOFF_FROM_DB) flow/handoff.tcl flow/wr
 	$(call handoff_step,abstract,IN_DB=$< OUT_LEF=$(HANDOFF_LEF) OUT_NETLIST=$(HANDOFF_NETLIST) \
 	  $(PNR_RUN) flow/handoff.tcl)
 
+# PARASITICS
+# OpenROAD extracts them from the final DEF with the kit's via resistances, as
+# sign-off does. The router's own extraction gave 8% more wire capacitance
+# and 6 ps less setup slack on the worst path. The kit has one set of rules,
+# so every corner's file is the same.
+$(HANDOFF_WORK)/$(TOP).spef: $(HANDOFF_FROM_DEF) flow/handoff_parasitics.tcl flow/via_resistance.tcl
+	$(call handoff_step,parasitics,DEF=$< OUT_SPEF=$@ \
+	  $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/handoff_parasitics.tcl)
+
+$(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_WORK)/$(TOP).spef
+	cp $< $@
+
 # TIMING
 $(MODEL_SDC): $(SDC_FUNC)
 	mkdir -p $(@D)
 	grep -v '^\s*set_driving_cell' $< > $@
 	! grep -q 'set_driving_cell' $@
 
-$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_FROM_DB) $(MODEL_SDC) flow/handoff_corner.tcl flow/via_resistance.tcl \
-                                                  flow/constraints.tcl
-	$(call handoff_step,corner_$*,CORNER=$* IN_DB=$< SDC_FILE=$(MODEL_SDC) \
-	  OUT_LIB=$(HANDOFF)/$(TOP)_$*.lib OUT_SPEF=$(HANDOFF)/$(TOP)_$*.spef $(PNR_RUN) flow/handoff_corner.tcl)
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF_FROM_DB) $(HANDOFF)/$(TOP)_%.spef $(MODEL_SDC) flow/handoff_corner.tcl \
+                         flow/constraints.tcl
+	$(call handoff_step,corner_$*,CORNER=$* IN_DB=$< SPEF_FILE=$(HANDOFF)/$(TOP)_$*.spef SDC_FILE=$(MODEL_SDC) \
+	  OUT_LIB=$@ $(PNR_RUN) flow/handoff_corner.tcl)
 
 # CONSTRAINTS
 $(HANDOFF)/%.sdc: constraints/%.sdc

@@ -13,13 +13,8 @@ foreach lib $::env(LIB_[string toupper $corner]) {
 read_db $::env(IN_DB)
 
 # PARASITICS
-# The kit has one set of extraction rules, so every corner's file carries the
-# same values. Each session extracts its own, so that its view is timed on
-# exactly the file that is handed off.
-source flow/via_resistance.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-write_spef $::env(OUT_SPEF)
-read_spef $::env(OUT_SPEF)
+# The view is timed on the parasitics that are handed off.
+read_spef $::env(SPEF_FILE)
 
 # CONSTRAINTS
 set ::clock_tree_built 1
@@ -28,7 +23,7 @@ set_propagated_clock [all_clocks]
 
 # The constraints set the output loads after the parasitics were read, and
 # such loads are timed wrongly until the file is read again.
-read_spef $::env(OUT_SPEF)
+read_spef $::env(SPEF_FILE)
 
 # TIMING VIEW
 write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $::env(OUT_LIB)
