@@ -69,7 +69,8 @@ reports: $(MEASURE_DEF) $(SCAN_DB)
 
 # BAD INPUTS
 # Each case must make its check fail with the message given. The routed
-# design itself is the good input, in the reports rule.
+# design and its hand-off views are the good inputs, in the reports and
+# hand-off rules.
 BACKEND_CASES = tests/cases/backend
 
 test-backend-checks: $(FINAL_DEF)
@@ -85,7 +86,11 @@ test-backend-checks: $(FINAL_DEF)
 	grep -q "^FAIL starting utilization 41" $(CASE_LOGS)/utilization_start_low.log
 	! DEF=$(BACKEND_CASES)/vt_slvt_heavy.def $(MEASURE) scripts/check_vt.tcl > $(CASE_LOGS)/vt_slvt_heavy.log 2>&1
 	grep -q "^FAIL SLVT share 44.4%" $(CASE_LOGS)/vt_slvt_heavy.log
-	@echo "backend checks: 4 bad inputs caught"
+	cat $(SDC_FUNC) $(BACKEND_CASES)/sdc_lost_command.sdc > $(CASE_LOGS)/sdc_lost_command.sdc
+	! $(call handoff_sdc,$(CASE_LOGS)/sdc_lost_command.sdc,func,$(CASE_LOGS)/sdc_lost_command_out.sdc,$(CASE_LOGS)) \
+	  > $(CASE_LOGS)/sdc_lost_command.log 2>&1
+	grep -q "lost 'set_operating_conditions'" $(CASE_LOGS)/sdc_lost_command.log
+	@echo "backend checks: 5 bad inputs caught"
 
 
 # README PICTURE

@@ -9,6 +9,7 @@ HANDOFF_FROM_DB ?= $(BUILD)/final.odb
 HANDOFF_FROM_DEF ?= $(BUILD)/final.def
 HANDOFF_FROM_GDS ?= $(BUILD)/final.gds
 HANDOFF_CORNERS  = ss tt ff
+HANDOFF_MODES    = func shift
 
 # The plan's pins: 124 on the north edge, 118 east, 26 south and 4 at the
 # south-west corner.
@@ -18,7 +19,7 @@ HANDOFF_LEF     = $(HANDOFF)/$(TOP).lef
 HANDOFF_NETLIST = $(HANDOFF)/$(TOP).v
 HANDOFF_LIBS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
 HANDOFF_SPEFS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
-HANDOFF_SDCS    = $(HANDOFF)/$(notdir $(SDC_FUNC)) $(HANDOFF)/$(notdir $(SDC_SHIFT))
+HANDOFF_SDCS    = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
 HANDOFF_VIEWS   = $(HANDOFF)/$(TOP).gds $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) \
                   $(HANDOFF_SDCS)
 
@@ -73,9 +74,30 @@ $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF_FROM_DB) $(HANDOFF)/$(TOP)_%.spef $(MODEL_SDC
 	  OUT_LIB=$@ $(PNR_RUN) flow/handoff_corner.tcl)
 
 # CONSTRAINTS
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+# Each mode's committed constraints are timed at SS and FF, one corner a
+# session as in sign-off, for the reference slacks and the register clock
+# arrivals that the port budgets count from. This runs in OpenROAD, the timer
+# of sign-off, because the router's timer takes the early arrival of an
+# output delay's reference pin for setup (24 ps less slack on ext_ready) and
+# gave an AXI input path 11 ps less slack.
+handoff_mode   = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+
+$(HANDOFF_WORK)/timing_%.txt: $(HANDOFF_FROM_DEF) $(HANDOFF_SPEFS) $(SDC_FUNC) $(SDC_SHIFT) flow/handoff_timing.tcl \
+                              flow/constraints.tcl
+	$(call handoff_step,timing_$*,CORNER=$(call handoff_corner,$*) DEF=$< \
+	  SPEF_FILE=$(HANDOFF)/$(TOP)_$(call handoff_corner,$*).spef SDC_FILE=constraints/$(TOP)_$(call handoff_mode,$*).sdc \
+	  OUT_TIMING=$@ $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/handoff_timing.tcl)
+
+# The hand-off SDC holds every constraint as a plain number against the clock
+# ports, with the -max port delays from SS and the -min ones from FF.
+handoff_sdc = SDC_FILE=$(1) IN_DB=$(HANDOFF_FROM_DB) TIMING_SLOW=$(HANDOFF_WORK)/timing_$(2)_ss.txt \
+              TIMING_FAST=$(HANDOFF_WORK)/timing_$(2)_ff.txt OUT_SDC=$(3) HANDOFF_WORK=$(4) \
+              $(PNR_RUN) flow/handoff_sdc.tcl
+
+$(HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(HANDOFF_FROM_DB) $(HANDOFF_WORK)/timing_%_ss.txt \
+                         $(HANDOFF_WORK)/timing_%_ff.txt flow/handoff_sdc.tcl flow/constraints.tcl
+	$(call handoff_step,sdc_$*,$(call handoff_sdc,$<,$*,$@,$(HANDOFF_WORK)))
 
 # CHECKS
 # The abstract, netlist and parasitics are read back in one session, each
@@ -105,3 +127,6 @@ $(HANDOFF)/checked: $(HANDOFF_VIEWS) flow/handoff_check.tcl flow/handoff_check_l
 	! grep -q "^FAIL" $(HANDOFF_WORK)/check_corners.log || status=1; \
 	exit $$status
 	touch $@
+
+# The bad inputs of these checks run with the other back-end cases.
+test-backend-checks: $(HANDOFF)/checked
