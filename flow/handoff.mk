@@ -23,6 +23,16 @@ HANDOFF_SDCS    = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
 HANDOFF_VIEWS   = $(HANDOFF)/$(TOP).gds $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) \
                   $(HANDOFF_SDCS)
 
+# The SDC of each mode is read back at SS for setup and at FF for hold.
+HANDOFF_SDC_CORNERS = ss ff
+HANDOFF_REFERENCES  = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS), \
+                        $(HANDOFF_WORK)/timing_$(mode)_$(corner).txt))
+STA             ?= sta
+
+# A sign-off report, when given, is compared as well, such as
+# HANDOFF_SIGNOFF_REPORT=build/signoff/nnd/report.json.
+HANDOFF_SIGNOFF_REPORT ?=
+
 # The timing views are written from a copy of the functional constraints
 # without set_driving_cell, because the clock port's driver would be counted
 # into every arc of the view.
@@ -101,8 +111,15 @@ $(HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(HANDOFF_FROM_DB) $(HANDOFF_W
 
 # CHECKS
 # The abstract, netlist and parasitics are read back in one session, each
-# timing view in a session of its own. All checks run before the rule fails.
-$(HANDOFF)/checked: $(HANDOFF_VIEWS) flow/handoff_check.tcl flow/handoff_check_liberty.tcl
+# timing view in a session of its own, and each mode's SDC in the plain timer
+# with the netlist and parasitics alone, at SS and at FF. All checks run
+# before the rule fails.
+handoff_sdc_check = MODE=$(1) CORNER=$(2) HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SDC=$(3) \
+                    HANDOFF_SPEF=$(HANDOFF)/$(TOP)_$(2).spef REFERENCE=$(HANDOFF_WORK)/timing_$(1)_$(2).txt \
+                    SIGNOFF_REPORT=$(HANDOFF_SIGNOFF_REPORT) $(STA) -no_init -exit flow/handoff_check_sdc.tcl
+
+$(HANDOFF)/checked: $(HANDOFF_VIEWS) $(HANDOFF_REFERENCES) $(HANDOFF_SIGNOFF_REPORT) flow/handoff_check.tcl \
+                    flow/handoff_check_liberty.tcl flow/handoff_check_sdc.tcl
 	rm -f $@ $(HANDOFF_WORK)/clock_to_output.txt
 	status=0; \
 	start=$$(date +%s); \
@@ -118,12 +135,22 @@ $(HANDOFF)/checked: $(HANDOFF_VIEWS) flow/handoff_check.tcl flow/handoff_check_l
 	    || status=1; \
 	  echo "check_$$corner $$(( $$(date +%s) - start )) s" >> $(HANDOFF_TIMES); \
 	done; \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_SDC_CORNERS); do \
+	    start=$$(date +%s); \
+	    $(call handoff_sdc_check,$${mode},$${corner},$(HANDOFF)/$(TOP)_$${mode}.sdc) \
+	      > $(HANDOFF_WORK)/check_sdc_$${mode}_$$corner.log 2>&1 || status=1; \
+	    echo "check_sdc_$${mode}_$$corner $$(( $$(date +%s) - start )) s" >> $(HANDOFF_TIMES); \
+	  done; \
+	done; \
 	awk '$$1 == "ss" { slow = $$2 } $$1 == "ff" { fast = $$2 } \
 	  END { verdict = (fast > 0 && fast < slow) ? "PASS" : "FAIL"; \
 	        printf "%s liberty: clock to llr_valid %.1f ps at ff, %.1f ps at ss\n", verdict, fast, slow }' \
 	  $(HANDOFF_WORK)/clock_to_output.txt > $(HANDOFF_WORK)/check_corners.log 2>&1 || status=1; \
-	grep -h "^PASS\|^FAIL\|^Error" $(HANDOFF_WORK)/check_views.log \
-	  $(addprefix $(HANDOFF_WORK)/check_,$(addsuffix .log,$(HANDOFF_CORNERS) corners)) || status=1; \
+	grep -h "^PASS\|^FAIL\|^Error\|^note" $(HANDOFF_WORK)/check_views.log \
+	  $(addprefix $(HANDOFF_WORK)/check_,$(addsuffix .log,$(HANDOFF_CORNERS) corners)) \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS), \
+	    $(HANDOFF_WORK)/check_sdc_$(mode)_$(corner).log)) || status=1; \
 	! grep -q "^FAIL" $(HANDOFF_WORK)/check_corners.log || status=1; \
 	exit $$status
 	touch $@

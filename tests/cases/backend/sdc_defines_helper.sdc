@@ -1,0 +1,1 @@
+proc at_mean_arrival {clock} {list -clock $clock}

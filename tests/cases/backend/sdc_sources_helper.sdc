@@ -1,0 +1,1 @@
+source /opt/signoff/sdc.tcl
