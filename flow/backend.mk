@@ -99,7 +99,14 @@ test-backend-checks: $(FINAL_DEF)
 	! $(call handoff_sdc,$(CASE_LOGS)/sdc_lost_command.sdc,func,$(CASE_LOGS)/sdc_lost_command_out.sdc,$(CASE_LOGS)) \
 	  > $(CASE_LOGS)/sdc_lost_command.log 2>&1
 	grep -q "lost 'set_operating_conditions'" $(CASE_LOGS)/sdc_lost_command.log
-	@echo "backend checks: 8 bad inputs caught"
+	awk -f tests/cases/scan/chains_missing.awk $(REPORTS)/scan_chains.txt > $(CASE_LOGS)/scan_chains_missing.txt
+	! $(call handoff_scan,$(CASE_LOGS)/scan_chains_missing.txt,$(CASE_LOGS)/scan_chains_missing_out.txt) \
+	  > $(CASE_LOGS)/scan_chains_missing.log 2>&1
+	grep -q "chain 5 has [0-9]* flops, the stitch report [0-9]*" $(CASE_LOGS)/scan_chains_missing.log
+	! CASE=$(BACKEND_CASES)/scan_outputs_crossed.tcl $(call handoff_scan,$(REPORTS)/scan_chains.txt,$(CASE_LOGS)/scan_outputs_crossed.txt) \
+	  > $(CASE_LOGS)/scan_outputs_crossed.log 2>&1
+	grep -q "chain 1 ends at scan_out\[2\], not at scan_out\[1\]" $(CASE_LOGS)/scan_outputs_crossed.log
+	@echo "backend checks: 10 bad inputs caught"
 
 
 # README PICTURE

@@ -20,8 +20,9 @@ HANDOFF_NETLIST = $(HANDOFF)/$(TOP).v
 HANDOFF_LIBS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
 HANDOFF_SPEFS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
 HANDOFF_SDCS    = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
+HANDOFF_CHAINS  = $(HANDOFF)/$(TOP)_scan_chains.txt
 HANDOFF_VIEWS   = $(HANDOFF)/$(TOP).gds $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) \
-                  $(HANDOFF_SDCS)
+                  $(HANDOFF_SDCS) $(HANDOFF_CHAINS)
 
 # The SDC of each mode is read back at SS for setup and at FF for hold.
 HANDOFF_SDC_CORNERS = ss ff
@@ -108,6 +109,14 @@ handoff_sdc = SDC_FILE=$(1) IN_DB=$(HANDOFF_FROM_DB) TIMING_SLOW=$(HANDOFF_WORK)
 $(HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(HANDOFF_FROM_DB) $(HANDOFF_WORK)/timing_%_ss.txt \
                          $(HANDOFF_WORK)/timing_%_ff.txt flow/handoff_sdc.tcl flow/constraints.tcl
 	$(call handoff_step,sdc_$*,$(call handoff_sdc,$<,$*,$@,$(HANDOFF_WORK)))
+
+# SCAN
+# The chains are walked from each scan input to its output and compared with
+# the stitch stage's list.
+handoff_scan = IN_DB=$(HANDOFF_FROM_DB) STITCH_REPORT=$(1) OUT_CHAINS=$(2) $(PNR_RUN) flow/handoff_scan.tcl
+
+$(HANDOFF_CHAINS): $(HANDOFF_FROM_DB) $(REPORTS)/scan_chains.txt flow/handoff_scan.tcl
+	$(call handoff_step,scan,$(call handoff_scan,$(REPORTS)/scan_chains.txt,$@))
 
 # CHECKS
 # The abstract, netlist and parasitics are read back in one session, each
