@@ -106,7 +106,11 @@ test-backend-checks: $(FINAL_DEF)
 	! CASE=$(BACKEND_CASES)/scan_outputs_crossed.tcl $(call handoff_scan,$(REPORTS)/scan_chains.txt,$(CASE_LOGS)/scan_outputs_crossed.txt) \
 	  > $(CASE_LOGS)/scan_outputs_crossed.log 2>&1
 	grep -q "chain 1 ends at scan_out\[2\], not at scan_out\[1\]" $(CASE_LOGS)/scan_outputs_crossed.log
-	@echo "backend checks: 10 bad inputs caught"
+	awk -f $(BACKEND_CASES)/liberty_fe_valid_untimed.awk $(HANDOFF)/$(TOP)_ss.lib > $(CASE_LOGS)/liberty_fe_valid_untimed.lib
+	! $(call handoff_liberty_check,ss,$(CASE_LOGS)/liberty_fe_valid_untimed.lib,$(CASE_LOGS)) \
+	  > $(CASE_LOGS)/liberty_fe_valid_untimed.log 2>&1
+	grep -q "^FAIL liberty ss: no timed setup path from r_fe_valid into fe_valid" $(CASE_LOGS)/liberty_fe_valid_untimed.log
+	@echo "backend checks: 11 bad inputs caught"
 
 
 # README PICTURE

@@ -123,6 +123,8 @@ $(HANDOFF_CHAINS): $(HANDOFF_FROM_DB) $(REPORTS)/scan_chains.txt flow/handoff_sc
 # timing view in a session of its own, and each mode's SDC in the plain timer
 # with the netlist and parasitics alone, at SS and at FF. All checks run
 # before the rule fails.
+handoff_liberty_check = CORNER=$(1) HANDOFF_LIB=$(2) HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_PORTS=$(HANDOFF_WORK)/ports.txt \
+                        HANDOFF_WORK=$(3) $(OPENROAD) -no_splash -exit flow/handoff_check_liberty.tcl
 handoff_sdc_check = MODE=$(1) CORNER=$(2) HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SDC=$(3) \
                     HANDOFF_SPEF=$(HANDOFF)/$(TOP)_$(2).spef REFERENCE=$(HANDOFF_WORK)/timing_$(1)_$(2).txt \
                     SIGNOFF_REPORT=$(HANDOFF_SIGNOFF_REPORT) $(STA) -no_init -exit flow/handoff_check_sdc.tcl
@@ -138,10 +140,8 @@ $(HANDOFF)/checked: $(HANDOFF_VIEWS) $(HANDOFF_REFERENCES) $(HANDOFF_SIGNOFF_REP
 	echo "check_views $$(( $$(date +%s) - start )) s" >> $(HANDOFF_TIMES); \
 	for corner in $(HANDOFF_CORNERS); do \
 	  start=$$(date +%s); \
-	  CORNER=$$corner HANDOFF_LIB=$(HANDOFF)/$(TOP)_$$corner.lib HANDOFF_LEF=$(HANDOFF_LEF) \
-	    HANDOFF_PORTS=$(HANDOFF_WORK)/ports.txt HANDOFF_WORK=$(HANDOFF_WORK) \
-	    $(OPENROAD) -no_splash -exit flow/handoff_check_liberty.tcl > $(HANDOFF_WORK)/check_$$corner.log 2>&1 \
-	    || status=1; \
+	  $(call handoff_liberty_check,$${corner},$(HANDOFF)/$(TOP)_$${corner}.lib,$(HANDOFF_WORK)) \
+	    > $(HANDOFF_WORK)/check_$$corner.log 2>&1 || status=1; \
 	  echo "check_$$corner $$(( $$(date +%s) - start )) s" >> $(HANDOFF_TIMES); \
 	done; \
 	for mode in $(HANDOFF_MODES); do \
