@@ -2,8 +2,35 @@ Integration notes
 =================
 
 ``nnd`` is one flat hard block with its own power grid up to M9. These notes
-list what the chip around it must provide. Port functions are in the
-interface document and budgets in the plan.
+give what the chip around it must provide and what each hand-off file is
+for. Port functions are in the interface document and the budgets in the
+plan.
+
+Outline and pins
+----------------
+
+The die is 203.47 x 128.52 um (26,150 um2), with the core 2.16 um inside it
+on every side. Pins sit on M5 on the north and south edges and on M4 on the
+east edge. The west edge carries none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Ports
+   * - North
+     - 124 on M5
+     - AXI4-Lite, ``irq``, scan
+   * - East
+     - 118 on M4
+     - ``ext_*`` and ``llr_*``
+   * - South
+     - 26 on M5
+     - ``fe_*``
+   * - South, at the west corner
+     - 4 on M5
+     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``
 
 Clocks
 ------
@@ -17,15 +44,16 @@ Clocks
   clocks), so a larger offset can fail hold on the chip while the block
   signs off clean.
 - Port budgets count from the mean clock arrival at the block's port
-  registers. The chip's timing must use the block's Liberty views, which
-  carry those arrivals.
+  registers. The Liberty views and the hand-off SDC files carry those
+  arrivals.
 
 Resets
 ------
 
 - ``rst_n`` and ``axi_rst_n`` are asynchronous, active low, and synchronized
-  inside the block. Both clocks must run while either reset is held, for at
-  least 8 ``clk`` cycles.
+  inside the block. Either can be asserted alone and released in any order.
+  Both clocks must run while either reset is held low, for at least 8
+  ``clk`` cycles.
 - The decoder's extrinsic sender and LLR receiver must be reset with
   ``rst_n`` and restart at a frame boundary, because frames carry no marker
   and the block counts them in beats.
@@ -44,22 +72,26 @@ Software
 Scan
 ----
 
-Eight chains, ``scan_in[i]`` to ``scan_out[i]``. Chain 0 runs on
-``axi_clk`` and chains 1 to 7 on ``clk``. Shift at 10 ns with both clocks
-running and ``scan_en`` high. The hand-off file ``nnd_scan_chains.txt``
-gives each chain's ports, clock, length and flops in shift order, with the
-polarity of every flop and of the scan output. ``scan_en`` must be low in
-functional operation.
+There are eight chains, ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the
+93 ``axi_clk`` flops and chains 1 to 7 the ``clk`` flops, 573 or 574 each.
+Shift at 10 ns (100 MHz) with both clocks running and ``scan_en`` high, and
+hold ``scan_en`` low in functional operation. The hand-off file
+``nnd_scan_chains.txt`` gives each chain's ports, clock, length and flops in
+shift order, with the polarity of every flop and of the scan output.
 
-Power and layout
-----------------
+Power
+-----
 
-- VDD and VSS pins are on M8 and M9 over the whole block. Signals use M2 to
-  M7 and pins sit on M4 (east and west edges) and M5 (north and south
-  edges).
+- VDD and VSS pins are on M8 and M9 over the whole block, and the chip's
+  grid must reach them there.
 - The static IR drop inside the block is budgeted at 2% of the supply on
-  each rail. The chip's grid must leave that share free, because the drops
-  of the levels add.
+  each rail, measured from the M9 pins. Run 08 gave 0.86% on VDD and 1.06%
+  on VSS (7.4 mV) with every 256x128 macro taken as 4 mW and the 64x256 as
+  2 mW. The drops of the levels add, so the chip's grid must hold its own
+  drop to the pins within the chip's budget less the block's 2%.
+- Power at the sustained workload is 59.4 mW at TT (run 08), 47.6 mW of it
+  in the SRAM macros. The macro figures come from their typical views and
+  the stated macro power, so the total is an estimate.
 
 Hand-off views
 --------------
@@ -87,19 +119,23 @@ clean checkout and reads each of them back. None of them is committed.
      - Timing views of the block as one cell at SS (0.63 V, 100 C), TT
        (0.70 V, 25 C) and FF (0.77 V, 0 C), for the chip's timing.
    * - ``nnd_ss.spef``, ``nnd_tt.spef``, ``nnd_ff.spef``
-     - Parasitics of the routed block for flat timing with ``nnd.v``. They
-       are extracted as sign-off extracts them. The kit has one set of
-       extraction rules, so the three files hold the same values.
-   * - ``nnd_func.sdc``, ``nnd_shift.sdc``
-     - Constraints of the functional and the shift mode, for flat timing
-       with ``nnd.v`` and the SPEF.
+     - Parasitics of the routed block for flat timing with ``nnd.v``,
+       extracted with the kit's rules and via resistances. The kit has one
+       set of extraction rules, so the three files hold the same values.
+   * - ``nnd_func_ss.sdc``, ``nnd_func_ff.sdc``, ``nnd_shift_ss.sdc``,
+       ``nnd_shift_ff.sdc``
+     - Constraints of the functional and the shift mode for flat timing
+       with ``nnd.v`` and the SPEF, one file for each sign-off corner.
    * - ``nnd_scan_chains.txt``
      - Scan chains in shift order, for pattern generation and the chip's
        test.
 
-The Liberty views are timed on the routed block in the functional mode, with
-propagated clocks, and each corner's view is written in a session of its
-own. Every timed input has setup and hold arcs to its clock and every
+Liberty views
+-------------
+
+The Liberty views are timed on the routed block in the functional mode,
+with propagated clocks, and each corner's view is written in a session of
+its own. Every timed input has setup and hold arcs to its clock and every
 output a clock-to-output arc. The clock pins carry the minimum pulse width,
 the minimum period and the block's insertion delay as clock tree paths.
 ``scan_en``, which is held low in this mode, the unread address bits 1:0
@@ -107,25 +143,31 @@ and the constant response bits 0 have no arcs. The arcs include the block's
 own insertion delay (about 213 ps on ``clk`` at SS). With propagated clocks
 the chip's own tree up to the block's clock pins adds to them, and with
 ideal clocks the timer takes the insertion delay back out through the clock
-tree paths. The SRAM macros have typical views only, which serve at all
-three corners with a 10% derate, so the arcs of paths through them are
-estimates.
+tree paths.
+
+The SRAM macros have typical views only, which serve at all three corners
+with a 10% derate, so the arcs of paths through them are estimates.
+``make handoff`` places the abstract with each Liberty view in a small top
+with the kit's registers around it and times setup into ``fe_valid`` and
+``s_axi_awvalid`` and clock to ``llr_valid`` and ``s_axi_bvalid``.
+
+Constraints
+-----------
 
 The SDC files hold every clock, uncertainty, derate (with the 0.90 and 1.10
 cell derates of the two SRAM cells), case value, exception, driving cell,
 load and port delay as plain numbers against the block's clock ports, with
-propagated clocks, and need no sign-off helper. In sign-off each port
-budget counts from the clock arrival at a register near the mean, and the
-timer takes that register's late arrival for a ``-max`` delay and its early
-arrival for a ``-min`` delay, at the corner it times. One file cannot follow
-the corner, so the ``-max`` delays hold the late arrival at SS and the
-``-min`` delays the early arrival at FF, added to an input budget and taken
-off an output budget. Setup at SS and hold at FF then equal sign-off's
-within 1 ps in both modes, which ``make handoff`` checks in the plain timer
-with the netlist and the SPEF. At the other corners the registers are
-clocked at other times, so the port paths are off by the spread of the
-clock arrival between corners. Setup at FF reads about 85 ps pessimistic on
-input paths and as much optimistic on output paths, and hold at SS reads
-about 71 ps pessimistic on inputs (hold misses at 70 endpoints, the worst
--44 ps from ``scan_in[0]``) and as much optimistic on outputs. Time setup at
-SS and hold at FF with these files.
+propagated clocks, and need no sign-off helper. Each file's first line says
+that it is generated and from what.
+
+In sign-off each port budget counts from the clock arrival at a register
+near the mean, and the timer takes that register's late arrival for a
+``-max`` delay and its early arrival for a ``-min`` delay, at the corner it
+times. The arrivals differ by 70 to 90 ps between SS and FF, so each corner
+has its own file, in which that corner's arrivals are added to the input
+budgets and taken off the output budgets. ``make handoff`` reads each file
+in the plain timer with the netlist and that corner's SPEF, and requires
+its worst setup and hold slack, and each port's own, to equal the
+project's timing of the final database with the committed constraints
+within 1 ps. Use a file only at its own corner. No TT file is written,
+since sign-off times SS and FF.

@@ -419,5 +419,5 @@ Scan
 Eight scan chains are stitched after placement. Chain 0 holds the
 ``axi_clk`` flops and chains 1 to 7 the ``clk`` flops. ``scan_en`` high
 selects shift. In shift mode both clocks run at 10 ns. The chain order is
-written by the flow for the scan shift simulation. ``scan_out`` is driven
+a hand-off file (see the integration notes). ``scan_out`` is driven
 low in the RTL and by the last flop of each chain in the netlist.

@@ -86,17 +86,17 @@ test-backend-checks: $(FINAL_DEF)
 	grep -q "^FAIL starting utilization 41" $(CASE_LOGS)/utilization_start_low.log
 	! DEF=$(BACKEND_CASES)/vt_slvt_heavy.def $(MEASURE) scripts/check_vt.tcl > $(CASE_LOGS)/vt_slvt_heavy.log 2>&1
 	grep -q "^FAIL SLVT share 44.4%" $(CASE_LOGS)/vt_slvt_heavy.log
-	awk -f $(BACKEND_CASES)/sdc_port_shifted.awk $(HANDOFF)/$(TOP)_func.sdc > $(CASE_LOGS)/sdc_port_shifted.sdc
+	awk -f $(BACKEND_CASES)/sdc_port_shifted.awk $(HANDOFF)/$(TOP)_func_ss.sdc > $(CASE_LOGS)/sdc_port_shifted.sdc
 	! $(call handoff_sdc_check,func,ss,$(CASE_LOGS)/sdc_port_shifted.sdc) > $(CASE_LOGS)/sdc_port_shifted.log 2>&1
 	grep -Eq "^FAIL sdc func ss: setup of .* off: fe_valid -(9\.99|10\.00)" $(CASE_LOGS)/sdc_port_shifted.log
-	cat $(BACKEND_CASES)/sdc_sources_helper.sdc $(HANDOFF)/$(TOP)_func.sdc > $(CASE_LOGS)/sdc_sources_helper.sdc
+	cat $(BACKEND_CASES)/sdc_sources_helper.sdc $(HANDOFF)/$(TOP)_func_ss.sdc > $(CASE_LOGS)/sdc_sources_helper.sdc
 	! $(call handoff_sdc_check,func,ss,$(CASE_LOGS)/sdc_sources_helper.sdc) > $(CASE_LOGS)/sdc_sources_helper.log 2>&1
 	grep -q "^FAIL sdc func ss: sdc_sources_helper.sdc holds 'source'" $(CASE_LOGS)/sdc_sources_helper.log
-	cat $(HANDOFF)/$(TOP)_func.sdc $(BACKEND_CASES)/sdc_defines_helper.sdc > $(CASE_LOGS)/sdc_defines_helper.sdc
+	cat $(HANDOFF)/$(TOP)_func_ss.sdc $(BACKEND_CASES)/sdc_defines_helper.sdc > $(CASE_LOGS)/sdc_defines_helper.sdc
 	! $(call handoff_sdc_check,func,ss,$(CASE_LOGS)/sdc_defines_helper.sdc) > $(CASE_LOGS)/sdc_defines_helper.log 2>&1
 	grep -q "^FAIL sdc func ss: the session holds the sign-off helper: at_mean_arrival" $(CASE_LOGS)/sdc_defines_helper.log
 	cat $(SDC_FUNC) $(BACKEND_CASES)/sdc_lost_command.sdc > $(CASE_LOGS)/sdc_lost_command.sdc
-	! $(call handoff_sdc,$(CASE_LOGS)/sdc_lost_command.sdc,func,$(CASE_LOGS)/sdc_lost_command_out.sdc,$(CASE_LOGS)) \
+	! $(call handoff_sdc,$(CASE_LOGS)/sdc_lost_command.sdc,func_ss,$(CASE_LOGS)/sdc_lost_command_out.sdc,$(CASE_LOGS)) \
 	  > $(CASE_LOGS)/sdc_lost_command.log 2>&1
 	grep -q "lost 'set_operating_conditions'" $(CASE_LOGS)/sdc_lost_command.log
 	awk -f tests/cases/scan/chains_missing.awk $(REPORTS)/scan_chains.txt > $(CASE_LOGS)/scan_chains_missing.txt

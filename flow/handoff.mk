@@ -19,13 +19,15 @@ HANDOFF_LEF     = $(HANDOFF)/$(TOP).lef
 HANDOFF_NETLIST = $(HANDOFF)/$(TOP).v
 HANDOFF_LIBS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
 HANDOFF_SPEFS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
-HANDOFF_SDCS    = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
 HANDOFF_CHAINS  = $(HANDOFF)/$(TOP)_scan_chains.txt
 HANDOFF_VIEWS   = $(HANDOFF)/$(TOP).gds $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) \
                   $(HANDOFF_SDCS) $(HANDOFF_CHAINS)
 
-# The SDC of each mode is read back at SS for setup and at FF for hold.
+# Each mode's SDC is written for SS and for FF, the corners of sign-off, and
+# read back at its own corner.
 HANDOFF_SDC_CORNERS = ss ff
+HANDOFF_SDCS    = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS), \
+                    $(HANDOFF)/$(TOP)_$(mode)_$(corner).sdc))
 HANDOFF_REFERENCES  = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS), \
                         $(HANDOFF_WORK)/timing_$(mode)_$(corner).txt))
 STA             ?= sta
@@ -102,13 +104,17 @@ $(HANDOFF_WORK)/timing_%.txt: $(HANDOFF_FROM_DEF) $(HANDOFF_SPEFS) $(SDC_FUNC) $
 
 # The hand-off SDC holds every constraint as a plain number against the clock
 # ports, with the -max port delays from SS and the -min ones from FF.
-handoff_sdc = SDC_FILE=$(1) IN_DB=$(HANDOFF_FROM_DB) TIMING_SLOW=$(HANDOFF_WORK)/timing_$(2)_ss.txt \
-              TIMING_FAST=$(HANDOFF_WORK)/timing_$(2)_ff.txt OUT_SDC=$(3) HANDOFF_WORK=$(4) \
+handoff_sdc = SDC_FILE=$(1) IN_DB=$(HANDOFF_FROM_DB) CORNER=$(call handoff_corner,$(2)) \
+              TIMING=$(HANDOFF_WORK)/timing_$(2).txt OUT_SDC=$(3) HANDOFF_WORK=$(4) \
               $(PNR_RUN) flow/handoff_sdc.tcl
 
-$(HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(HANDOFF_FROM_DB) $(HANDOFF_WORK)/timing_%_ss.txt \
-                         $(HANDOFF_WORK)/timing_%_ff.txt flow/handoff_sdc.tcl flow/constraints.tcl
-	$(call handoff_step,sdc_$*,$(call handoff_sdc,$<,$*,$@,$(HANDOFF_WORK)))
+define handoff_sdc_rule
+$(HANDOFF)/$(TOP)_$(1)_$(2).sdc: constraints/$(TOP)_$(1).sdc $(HANDOFF_FROM_DB) $(HANDOFF_WORK)/timing_$(1)_$(2).txt \
+                                 flow/handoff_sdc.tcl flow/constraints.tcl
+	$$(call handoff_step,sdc_$(1)_$(2),$$(call handoff_sdc,$$<,$(1)_$(2),$$@,$(HANDOFF_WORK)))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS), \
+  $(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 
 # SCAN
 # The chains are walked from each scan input to its output and compared with
@@ -147,7 +153,7 @@ $(HANDOFF)/checked: $(HANDOFF_VIEWS) $(HANDOFF_REFERENCES) $(HANDOFF_SIGNOFF_REP
 	for mode in $(HANDOFF_MODES); do \
 	  for corner in $(HANDOFF_SDC_CORNERS); do \
 	    start=$$(date +%s); \
-	    $(call handoff_sdc_check,$${mode},$${corner},$(HANDOFF)/$(TOP)_$${mode}.sdc) \
+	    $(call handoff_sdc_check,$${mode},$${corner},$(HANDOFF)/$(TOP)_$${mode}_$${corner}.sdc) \
 	      > $(HANDOFF_WORK)/check_sdc_$${mode}_$$corner.log 2>&1 || status=1; \
 	    echo "check_sdc_$${mode}_$$corner $$(( $$(date +%s) - start )) s" >> $(HANDOFF_TIMES); \
 	  done; \

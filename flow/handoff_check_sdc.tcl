@@ -91,9 +91,6 @@ proc worst_slack {delay args} {
     return [format %.3f [get_property [lindex $ends 0] slack]]
 }
 
-# Setup is judged at SS and hold at FF, where the port delays were taken
-# from. The other check is shown for information.
-set judged [expr {$corner eq "ss" ? "setup" : "hold"}]
 set signoff_figures {}
 if {[info exists ::env(SIGNOFF_REPORT)] && $::env(SIGNOFF_REPORT) ne ""} {
     package require json
@@ -106,23 +103,17 @@ foreach {check delay index} {setup max 0 hold min 1} {
     set worst [worst_slack $delay]
     set wanted [dict get $reference $check]
     set difference [expr {$worst - $wanted}]
-    set figure [format "worst %s %.3f ps, reference %.3f ps (%+.3f)" $check $worst $wanted $difference]
-    if {$check eq $judged} {
-        verdict [expr {abs($difference) <= $limit}] $figure
-    } else {
-        puts "note $label: $figure"
-    }
+    verdict [expr {abs($difference) <= $limit}] \
+        [format "worst %s %.3f ps, reference %.3f ps (%+.3f)" $check $worst $wanted $difference]
 
     set key ${check}_slack_${mode}_[string toupper $corner]_ns
-    if {[dict exists $signoff_figures $key]} {
+    if {[llength $signoff_figures] && ![dict exists $signoff_figures $key]} {
+        verdict 0 "no $key in $::env(SIGNOFF_REPORT)"
+    } elseif {[llength $signoff_figures]} {
         set signoff [expr {1000.0 * [dict get $signoff_figures $key]}]
         set difference [expr {$worst - $signoff}]
-        set figure [format "worst %s %.3f ps, sign-off %.3f ps (%+.3f)" $check $worst $signoff $difference]
-        if {$check eq $judged} {
-            verdict [expr {abs($difference) <= $limit}] $figure
-        } else {
-            puts "note $label: $figure"
-        }
+        verdict [expr {abs($difference) <= $limit}] \
+            [format "worst %s %.3f ps, sign-off %.3f ps (%+.3f)" $check $worst $signoff $difference]
     }
 
     # PORT PATHS
@@ -159,14 +150,10 @@ foreach {check delay index} {setup max 0 hold min 1} {
         }
     }
     set figure "$check of $compared port paths against the reference: [join $ranges {, }]"
-    if {$check eq $judged} {
-        if {[llength $off]} {
-            append figure "; off: [join [lrange $off 0 4] {, }]"
-        }
-        verdict [expr {$compared > 0 && [llength $off] == 0}] $figure
-    } else {
-        puts "note $label: $figure"
+    if {[llength $off]} {
+        append figure "; off: [join [lrange $off 0 4] {, }]"
     }
+    verdict [expr {$compared > 0 && [llength $off] == 0}] $figure
 }
 
 if {$faults} {
