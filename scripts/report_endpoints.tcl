@@ -74,7 +74,7 @@ proc path_class {start end start_clock end_clock} {
             return "register to register, $unit"
         }
     }
-    return "register to register, control"
+    return "register to register, other"
 }
 
 # Logic depth counts the cells between the launching and the capturing pin,
