@@ -23,7 +23,7 @@ their plusargs (``+test=NAME``).
      - high
      - A first-iteration pass never waits for, reads or frees a frame.
      - bench ``workload`` (the decoder model writes X2's frame during Y1)
-       and ``fifo`` (frame level after each pass), passed in run 07
+       and ``fifo`` (frame level after each pass), passed in runs 07 and 10
    * - R2
      - A request held for one ``axi_clk`` cycle is seen at two ``clk``
        edges and pushes two passes. A one-cycle completion on an odd
@@ -33,7 +33,7 @@ their plusargs (``+test=NAME``).
        differs, and a response is held until the next one.
      - bench ``crossing`` (back-to-back commands and cause clears,
        weight-store reads at every offset of a weight load after resets
-       released on even and odd edges), passed in run 07
+       released on even and odd edges), passed in runs 07 and 10
    * - R3
      - A pipeline gate enabled only while a pass runs gives the valid bits
        no edge in reset, so ``llr_valid`` rises before any pass.
@@ -43,7 +43,7 @@ their plusargs (``+test=NAME``).
      - four-state reset check (``make xcheck``), bench check of no
        ``llr_valid`` before the first pass, sign-off ``gatesim`` from random
        starts (run 04 found the bench judging outputs before reset; passed
-       in runs 05 to 07)
+       in runs 05 to 10)
    * - R4
      - A weight-store read waiting behind a weight load when the core
        alone is reset is forgotten by the core while the slave waits for
@@ -53,7 +53,7 @@ their plusargs (``+test=NAME``).
        reset. The AXI reset clears the request staging in ``nnd_regs``.
      - bench ``reset_waiting`` (a read, a write and a command held
        behind a weight load when either reset arrives), ``core_reset`` and
-       ``axi_reset``, passed in run 07
+       ``axi_reset``, passed in runs 07 and 10
    * - R5
      - ``ext_ready`` loaded at the edge where the FIFO's reset begins
        accepts a beat that the reset drops. The slave sees the core reset
@@ -62,7 +62,7 @@ their plusargs (``+test=NAME``).
      - Early taps of the core reset synchronizer for ``ext_ready`` and
        for the slave's view of the core reset.
      - bench ``core_reset`` and ``axi_reset`` (valid held on every port,
-       resets on and between ``axi_clk`` edges), passed in run 07
+       resets on and between ``axi_clk`` edges), passed in runs 07 and 10
    * - R6
      - The decoder has sent 100 of 256 beats when the core alone is reset.
        The FIFO then counts the rest of that frame and the start of the
@@ -72,7 +72,7 @@ their plusargs (``+test=NAME``).
        ``EXT_ENABLE``. The integration notes require the decoder side to
        share ``rst_n`` and restart at a frame boundary.
      - bench ``core_reset`` (reset at beat 100 and near LLR 1,000, then a
-       bit-exact pass with extrinsics), passed in run 07
+       bit-exact pass with extrinsics), passed in runs 07 and 10
    * - R7
      - Port registers near the clock entry arrive 60 ps before those 220 um
        east, so their mean lies 49 ps from the early group, outside
@@ -80,8 +80,8 @@ their plusargs (``+test=NAME``).
      - high
      - Each clock's port registers form one ungated group held within
        40 ps, with delay added on the early leaf net after the tree.
-     - ``make reports`` at SS and FF (12.4 and 12.6 ps in runs 03, 06 and 07), sign-off
-       ``clocks`` (runs 04, 06 and 07)
+     - ``make reports`` at SS and FF (11.4 and 14.1 ps in run 10), sign-off
+       ``clocks`` (runs 04 to 10)
    * - R8
      - A hand-built trunk with one pipeline gate over about 2,000 flops
        leaves 85 ps between gated and free registers.
@@ -89,8 +89,8 @@ their plusargs (``+test=NAME``).
      - Only the root is built by hand, large gates are cloned per region,
        and the extrinsic pair is turned so its clock pins face the channel
        mouth.
-     - ``make reports``: 211 ps and 14.6 ps at SS, 130 ps and 13.5 ps at FF
-       with ten clones of the pipeline gate (runs 03, 06 and 07)
+     - ``make reports``: 217 ps and 14.9 ps at SS, 137 ps and 15.3 ps at FF
+       with ten clones of the pipeline gate (run 10)
    * - R9
      - The weight store stacked above the sample macros needs 131 to
        135 um of core height, and H = 3 gives about 134 um.
@@ -104,27 +104,27 @@ their plusargs (``+test=NAME``).
      - Each gate has its own enable (capture: slot CAPTURING and
        ``fe_valid``).
      - bench ``workload`` first pass and ``collisions`` (sector captured
-       while idle, its pass queued later), passed in run 07
+       while idle, its pass queued later), passed in runs 07 and 10
    * - R11
      - ``clk`` registers at 270 ps and ``axi_clk`` registers at 420 ps cost
        about 130 ps of hold delay on every crossing bit.
      - medium
      - ``axi_clk`` arrivals balanced to ``clk``'s mean within 30 ps.
-     - ``make reports``: ``axi_clk`` 4.0 ps from ``clk``'s mean, crossing
-       hold at least +28.8 ps at FF (runs 03, 06 and 07)
+     - ``make reports``: ``axi_clk`` 5.5 ps from ``clk``'s mean, crossing
+       hold at least +25.6 ps at FF (run 10)
    * - R12
      - An extrinsic read a cycle before the sample read hides a latency of
        21 behind a figure of 20.
      - low
      - Latency counts from the earlier of the two reads.
-     - bench ``workload`` (``first_llr_cycles`` 15 in run 07)
+     - bench ``workload`` (``first_llr_cycles`` 15 in run 10)
    * - R13
      - A 15-bit layer-one sum wraps 23,551 to -9,217.
      - low
      - Layer one is 16 bits at every H, layer two 15 bits up to H = 4 and
        16 at H = 5.
      - bench ``arith`` (extreme sums) at the default H = 5 in sign-off
-       (run 07), and at H = 3 and 4 by ``make bench-sizes`` in CI
+       (runs 07 and 10), and at H = 3 and 4 by ``make bench-sizes`` in CI
    * - R14
      - Scan outputs toggle in ``func`` with no output delay.
      - low
@@ -136,7 +136,7 @@ their plusargs (``+test=NAME``).
      - low
      - The planned size is corrected to the first synthesis at H = 5, about
        21,000 cells, and the setting is 42,000, twice that (run 01).
-     - sign-off ``size`` against 42,000 (run 08)
+     - sign-off ``size``: 21,059 cells against 42,000 (runs 08 and 10)
    * - D1
      - The divider outside the block brings ``axi_clk`` 40 ps after
        ``clk``. A crossing path with 5 ps of hold slack then fails by
@@ -145,7 +145,7 @@ their plusargs (``+test=NAME``).
      - The integration notes hold the port-to-port offset to 20 ps in
        either direction, and the constraints add it to the inter-clock
        uncertainty (47 ps setup, 28 ps hold).
-     - ``func`` constraints, sign-off ``slack`` and ``sdc`` (runs 04, 06 and 07)
+     - ``func`` constraints, sign-off ``slack`` and ``sdc`` (runs 04 to 10)
    * - D2
      - Software rewrites set 3 while the queued pass names it. The pass
        loads rows 0 and 1 new and rows 2 and 3 old, and nothing reports
@@ -153,7 +153,9 @@ their plusargs (``+test=NAME``).
      - medium
      - Software may write only sets that no queued or loading command
        names. A write that breaks the rule sets ``WEIGHT_CONFLICT``.
-     - bench ``collisions``
+     - bench ``collisions``, and ``crossing`` (writes swept across the
+       loading pass's weight load, alone and with a second command queued
+       for the same set or another), passed in run 10
    * - D3
      - The slave sees the core reset and answers SLVERR. In the next
        ``clk`` cycle the weight load ends and ``nnd_regs``, not yet in
@@ -163,4 +165,4 @@ their plusargs (``+test=NAME``).
        rises, and the slave decides SLVERR only from its registered view
        of that tap, so an acknowledge that was already given wins.
      - bench ``reset_waiting`` (a weight-store write waiting behind a
-       weight load when the core reset arrives), passed in run 07
+       weight load when the core reset arrives), passed in runs 07 and 10

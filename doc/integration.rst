@@ -85,11 +85,11 @@ Power
 - VDD and VSS pins are on M8 and M9 over the whole block, and the chip's
   grid must reach them there.
 - The static IR drop inside the block is budgeted at 2% of the supply on
-  each rail, measured from the M9 pins. Run 08 gave 0.86% on VDD and 1.06%
+  each rail, measured from the M9 pins. Run 10 gave 0.86% on VDD and 1.06%
   on VSS (7.4 mV) with every 256x128 macro taken as 4 mW and the 64x256 as
   2 mW. The drops of the levels add, so the chip's grid must hold its own
   drop to the pins within the chip's budget less the block's 2%.
-- Power at the sustained workload is 59.4 mW at TT (run 08), 47.6 mW of it
+- Power at the sustained workload is 59.4 mW at TT (run 10), 47.6 mW of it
   in the SRAM macros. The macro figures come from their typical views and
   the stated macro power, so the total is an estimate.
 

@@ -116,11 +116,20 @@ tree and propagated clocks after it. Area is the standard-cell area without fill
      - 0
      - 0
      - 3,626
+   * - 10 release 1.0
+     - ea1dcc3
+     - sign-off, SIGNOFF PASS and ``--release`` PASS, hand-off views
+     - +24.6
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 3,626
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``03_backend_bringup.rst``, ``04_first_signoff.rst``,
 ``05_bench_reset_fix.rst``, ``06_whole_signoff.rst``,
 ``07_signoff_after_bench.rst``, ``08_signoff_new_limits.rst``,
-``09_closed_layout.rst``. ``signoff.csv`` holds
+``09_closed_layout.rst``, ``10_release.rst``. ``signoff.csv`` holds
 the figures of the last whole sign-off run, which sign-off's ``record``
 check compares against.
