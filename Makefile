@@ -7,7 +7,21 @@ SHELL        := /bin/bash
 TOP          = nnd
 HIDDEN      ?= 5
 THREADS     ?= 4
-BUILD        = build/nnd
+
+# LEVELS
+# Each speed grade is a level with its own sign-off configuration, build
+# folder, layout and hand-off views, from the same RTL and scripts. The clock
+# periods are set once, in the configuration's mode vars, and exported here
+# for the constraints, the flow and the testbench.
+LEVELS       = nnd nnd_1250
+LEVEL       ?= nnd
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+BUILD        = build/$(LEVEL)
+LEVEL_VARS  := $(shell python3 scripts/level.py vars $(SIGNOFF_CONFIG))
+ifeq ($(LEVEL_VARS),)
+$(error $(SIGNOFF_CONFIG) gives no clock periods)
+endif
+$(foreach assignment,$(LEVEL_VARS),$(eval export $(assignment)))
 
 ifneq ($(wildcard design.json),)
 design_list  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("$(1)") or []))')
@@ -61,16 +75,20 @@ include flow/backend.mk
 include flow/handoff.mk
 
 # SYNTHESIS
-.PHONY: all synth equiv-synth clean FORCE
+.PHONY: all level synth equiv-synth clean levels check-levels FORCE
 
-all: synth place final gds
+all:
+	for level in $(LEVELS); do $(MAKE) --no-print-directory level LEVEL=$$level; done
+
+level: synth place final gds
 
 synth: $(BUILD)/1_synth.v $(BUILD)/1_synth.sdc
 
-# HIDDEN changes the netlist, so its value is kept in a file that changes with it.
+# HIDDEN and the periods change the netlist, so their values are kept in a
+# file that changes with them.
 $(BUILD)/synth.params: FORCE
 	mkdir -p $(@D)
-	echo "HIDDEN=$(HIDDEN)" | cmp -s - $@ || echo "HIDDEN=$(HIDDEN)" > $@
+	echo "HIDDEN=$(HIDDEN) $(LEVEL_VARS)" | cmp -s - $@ || echo "HIDDEN=$(HIDDEN) $(LEVEL_VARS)" > $@
 
 $(BUILD)/1_synth.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(BUILD)/synth.params
 	mkdir -p $(BUILD)/logs
@@ -97,15 +115,23 @@ $(PLACED_NETLIST): $(BUILD)/6_dplace.odb flow/write_netlist.tcl
 clean:
 	rm -rf $(BUILD)
 
+# Each level's design file is design.json with the level's clock periods,
+# written by scripts/level.py. The check fails when either has drifted.
+levels:
+	for level in $(filter-out nnd,$(LEVELS)); do python3 scripts/level.py design signoff/$$level.toml designs/$$level.json; done
+
+check-levels:
+	for level in $(LEVELS); do python3 scripts/level.py check signoff/$$level.toml; done
+
 # CONTINUOUS INTEGRATION
 # Each step is a make of its own, run in this order, and the first failure
 # ends the run.
-CI_STEPS       = model-tests function xcheck bench-sizes synth place layout-checks equiv-placed equiv-fails scan early
+CI_STEPS       = model-tests check-levels function xcheck bench-sizes synth place layout-checks equiv-placed equiv-fails \
+                 scan early nnd_1250-place nnd_1250-equiv-placed nnd_1250-early
 CI_TIMES       = build/ci_times.txt
-SIGNOFF_CONFIG = signoff/nnd.toml
 SIGNOFF_OUT    = build/signoff
 
-.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+.PHONY: ci $(addprefix ci-,$(filter-out nnd_1250-%,$(CI_STEPS)))
 
 ci:
 	@mkdir -p $(dir $(CI_TIMES))
@@ -123,6 +149,10 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Finding no tests is a failure, as is pytest's own exit 5.
+# The faster grade is placed, proved and held to its limits too.
+ci-nnd_1250-%:
+	$(MAKE) --no-print-directory ci-$* LEVEL=nnd_1250
+
 ci-model-tests:
 	test -n "$(wildcard tests/test_*.py)" || { echo "ci: no model tests in tests/"; exit 1; }
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/
@@ -133,6 +163,8 @@ ci-function:
 	  | tee $(SIGNOFF_OUT)/ci-function.log
 	tail -n 1 $(SIGNOFF_OUT)/ci-function.log | grep -q "^SIGNOFF PARTIAL"
 	! grep -Eq '"status": "(fail|error)"' $(SIGNOFF_OUT)/ci-function/report.json
+
+ci-check-levels: check-levels
 
 ci-xcheck: xcheck xcheck-selftest
 
@@ -154,33 +186,48 @@ ci-scan: scan-sim test-scan-sim-fails
 # that a failed check under a pending row still fails CI.
 ci-early: $(BUILD)/6_dplace.def
 	mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/ci-early -j $(THREADS) \
-	  | tee $(SIGNOFF_OUT)/ci-early.log
-	tail -n 1 $(SIGNOFF_OUT)/ci-early.log | grep -q "^SIGNOFF PARTIAL"
-	! grep -Eq '"status": "(fail|error)"' $(SIGNOFF_OUT)/ci-early/report.json
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/ci-early-$(LEVEL) -j $(THREADS) \
+	  | tee $(SIGNOFF_OUT)/ci-early-$(LEVEL).log
+	tail -n 1 $(SIGNOFF_OUT)/ci-early-$(LEVEL).log | grep -q "^SIGNOFF PARTIAL"
+	! grep -Eq '"status": "(fail|error)"' $(SIGNOFF_OUT)/ci-early-$(LEVEL)/report.json
 
 # SIGN-OFF
-# The block is built again from an empty build folder up to the hand-off
+# Each level is built again from an empty build folder up to the hand-off
 # views, then judged by the sign-off command and the project's own scripts.
 # Each step is a make of its own. After a failed build step the steps that
 # need the layout are skipped, and every other step still runs, so that all
 # results are known. A step that fails while signoff/pending lists its name
-# counts as open, as does the command's own OPEN verdict.
+# counts as open (a row LEVEL:STEP), as does the command's own OPEN verdict.
 SIGNOFF_FROM_CLEAN ?= 1
 SIGNOFF_BUILD    = synth floorplan scan gplace stitch place cts route $(if $(filter 1,$(ECO)),eco) final gds handoff
 SIGNOFF_CHECKS   = signoff-command scan-sim xcheck reports check-floorplan check-slices test-backend-checks
 SIGNOFF_RTL_ONLY = xcheck
-SIGNOFF_STEPS    = $(SIGNOFF_OUT)/make_signoff
-SIGNOFF_TABLE    = $(SIGNOFF_OUT)/make_signoff.txt
+SIGNOFF_STEPS    = $(SIGNOFF_OUT)/make_signoff_$(LEVEL)
+SIGNOFF_TABLE    = $(SIGNOFF_OUT)/make_signoff_$(LEVEL).txt
 SIGNOFF_PENDING  = signoff/pending
 
-.PHONY: signoff signoff-command
+.PHONY: signoff signoff-level signoff-command
 
 signoff-command:
 	mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/nnd
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(LEVEL)
 
+# Every level is signed off in turn, and each one's table is kept.
 signoff:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "signoff: level $$level"; \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || status=1; \
+	done; \
+	echo; \
+	for level in $(LEVELS); do \
+	  echo "level $$level"; \
+	  cat $(SIGNOFF_OUT)/make_signoff_$$level.txt; \
+	  echo; \
+	done; \
+	exit $$status
+
+signoff-level:
 	@mkdir -p $(SIGNOFF_STEPS); \
 	rm -f $(SIGNOFF_STEPS)/*.log; \
 	printf "%-18s %-8s %8s\n" step result seconds > $(SIGNOFF_TABLE); \
@@ -211,7 +258,7 @@ signoff:
 	      "SIGNOFF OPEN"*) result=open ;; \
 	      *) result=failed ;; \
 	    esac; \
-	  elif [ $$result = failed ] && [ -f $(SIGNOFF_PENDING) ] && grep -q "^$$step[[:space:]]" $(SIGNOFF_PENDING); then \
+	  elif [ $$result = failed ] && [ -f $(SIGNOFF_PENDING) ] && grep -q "^$(LEVEL):$$step[[:space:]]" $(SIGNOFF_PENDING); then \
 	    result=open; \
 	  fi; \
 	  case " $(SIGNOFF_BUILD) " in *" $$step "*) [ $$result = passed ] || built=0 ;; esac; \

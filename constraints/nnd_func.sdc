@@ -1,6 +1,13 @@
 # CLOCKS
-set clk_period 909
-set axi_clk_period 1818
+# Each speed grade gives its periods in its sign-off configuration (mode vars),
+# which the flow exports too.
+foreach name {CLK_PERIOD_PS AXI_CLK_PERIOD_PS} {
+    if {![info exists ::env($name)]} {
+        error "constraints: $name is not set by the level's configuration"
+    }
+}
+set clk_period $::env(CLK_PERIOD_PS)
+set axi_clk_period $::env(AXI_CLK_PERIOD_PS)
 
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name axi_clk -period $axi_clk_period [get_ports axi_clk]
@@ -19,11 +26,13 @@ set_clock_uncertainty -hold 28 -from [get_clocks axi_clk] -to [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM views are characterized at the typical corner only, so their cells
-# carry twice the derate of the standard cells.
+# The SRAM views are characterized at the typical corner only, so their arcs
+# and their setup and hold times carry twice the derate of the standard cells.
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
+set_timing_derate -cell_check -early 0.90 $sram_cells
+set_timing_derate -cell_check -late 1.10 $sram_cells
 
 # MODE
 # Shift paths are timed in the shift mode, so scan_en is held low here.

@@ -1,5 +1,8 @@
 # CLOCKS
-set shift_period 10000
+if {![info exists ::env(SHIFT_PERIOD_PS)]} {
+    error "constraints: SHIFT_PERIOD_PS is not set by the level's configuration"
+}
+set shift_period $::env(SHIFT_PERIOD_PS)
 set port_delay [expr {0.2 * $shift_period}]
 
 create_clock -name clk -period $shift_period [get_ports clk]
@@ -19,11 +22,13 @@ set_clock_uncertainty -hold 28 -from [get_clocks axi_clk] -to [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM views are characterized at the typical corner only, so their cells
-# carry twice the derate of the standard cells.
+# The SRAM views are characterized at the typical corner only, so their arcs
+# and their setup and hold times carry twice the derate of the standard cells.
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
+set_timing_derate -cell_check -early 0.90 $sram_cells
+set_timing_derate -cell_check -late 1.10 $sram_cells
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

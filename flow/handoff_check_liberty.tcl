@@ -110,8 +110,8 @@ foreach clock {clk axi_clk} {
 # TIMING
 source $::env(PLATFORM)/setRC.tcl
 estimate_parasitics -placement
-create_clock -name clk -period 909 [get_ports clk]
-create_clock -name axi_clk -period 1818 [get_ports axi_clk]
+create_clock -name clk -period $::env(CLK_PERIOD_PS) [get_ports clk]
+create_clock -name axi_clk -period $::env(AXI_CLK_PERIOD_PS) [get_ports axi_clk]
 set_propagated_clock [all_clocks]
 
 # Each arc must be found and constrained through the view: an input path ends
