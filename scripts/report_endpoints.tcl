@@ -10,6 +10,11 @@ foreach name {DEF CORNER SDC_FILE LEF_TECH LEF_CELLS LEF_MACROS LIB_SS LIB_FF PL
 }
 set corner $::env(CORNER)
 set count [expr {[info exists ::env(COUNT)] ? $::env(COUNT) : 10}]
+
+# MARGIN, optional, gives each capturing clock a margin in ps, such as
+# "clk 109 axi_clk 218". Every endpoint under its clock's margin is then
+# listed, with the slack that it keeps once the margin is taken off.
+set margins [expr {[info exists ::env(MARGIN)] ? $::env(MARGIN) : {}}]
 set delay [dict get {ss max ff min} $corner]
 
 if {[catch {
@@ -106,6 +111,7 @@ set format "%-4s %8s %5s %-8s %-8s %-32s %-50s %s"
 puts [format $format rank slack depth from to class startpoint endpoint]
 set rank 0
 set worst_of_class {}
+set under_margin {}
 foreach entry $ranked {
     set path_end [lindex $entry 1]
     set start [get_property $path_end startpoint]
@@ -114,6 +120,11 @@ foreach entry $ranked {
     set end_clock [get_name [get_property $path_end endpoint_clock]]
     set class [path_class $start $end $start_clock $end_clock]
     incr rank
+    set slack [lindex $entry 0]
+    if {[dict exists $margins $end_clock] && $slack < [dict get $margins $end_clock]} {
+        lappend under_margin [list $end_clock $class $slack [expr {$slack - [dict get $margins $end_clock]}] \
+            [logic_depth [$path_end path]] $start_clock [get_full_name $start] [get_full_name $end]]
+    }
     if {$rank > $count && [dict exists $worst_of_class $class]} {
         continue
     }
@@ -133,4 +144,29 @@ puts "worst endpoint of each class, of [llength $ranked] timed endpoints"
 puts [format $format rank slack depth from to class startpoint endpoint]
 dict for {class line} $worst_of_class {
     puts $line
+}
+
+# UNDER EACH CLOCK'S MARGIN
+if {[dict size $margins]} {
+    set under_format "%-8s %-32s %8s %9s %5s %-8s %-50s %s"
+    foreach clock [dict keys $margins] {
+        set listed [lsort -real -index 2 [lsearch -all -inline -index 0 $under_margin $clock]]
+        puts ""
+        puts "$clock: [llength $listed] endpoints under +[dict get $margins $clock] ps"
+        set classes {}
+        foreach item $listed {
+            dict incr classes [lindex $item 1]
+        }
+        dict for {class number} $classes {
+            puts [format "  %-32s %5d" $class $number]
+        }
+        puts [format $under_format to class slack remaining depth from startpoint endpoint]
+        foreach class [dict keys $classes] {
+            foreach item [lsearch -all -inline -index 1 $listed $class] {
+                lassign $item end_clock item_class slack remaining depth start_clock start end
+                puts [format "%-8s %-32s %8.1f %9.1f %5d %-8s %-50s %s" $end_clock $item_class $slack $remaining \
+                    $depth $start_clock $start $end]
+            }
+        }
+    }
 }
