@@ -5,9 +5,8 @@
 # skipped when the last line is judged.
 SIM_RUN      ?= poppy sim
 VERILATOR    ?= verilator
-SIM_BUILD     = build/sim
+SIM_BUILD     = $(BUILD)/sim
 SIM_THREADS  ?= 3
-PERIOD_NS     = 0.909
 
 BENCH_TOP     = nnd_tb
 BENCH_FILES   = models/nnd_memory_trace.sv models/fakeram_256x128.sv models/fakeram7_64x256.sv \
