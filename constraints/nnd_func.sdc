@@ -28,10 +28,12 @@ set_timing_derate -late 1.05
 
 # The SRAM views are characterized at the typical corner only, so their arcs
 # and their setup and hold times carry twice the derate of the standard cells.
+# A hold check takes the early derate, and only a longer hold time is
+# pessimistic, so both derates of the checks stand above one.
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
-set_timing_derate -cell_check -early 0.90 $sram_cells
+set_timing_derate -cell_check -early 1.10 $sram_cells
 set_timing_derate -cell_check -late 1.10 $sram_cells
 
 # MODE
