@@ -8,7 +8,7 @@ source flow/constraints.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# CORE SIZE
+# STARTING UTILIZATION
 # Flops are counted at the area of their scan twins, which replace them in the
 # next stage, so the starting utilization holds after the swap.
 set cell_area 0.0
@@ -28,18 +28,16 @@ foreach inst [$block getInsts] {
 set cell_area [expr {$cell_area / $dbu / $dbu}]
 set macro_area [expr {$macro_area / $dbu / $dbu}]
 
-set utilization 0.54
-set aspect 1.6
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# The row count is 4 more than a multiple of 8. The flipped extrinsic SRAMs,
-# flush with the core top, then have their pins on the M4 tracks. The width
-# follows from the area, in pairs of sites.
+# OUTLINE
+# The outline froze with the RTL, sized for 54% starting utilization of the
+# 1.1 GHz netlist, and every speed grade keeps it. The row count is 4 more
+# than a multiple of 8, so that the flipped extrinsic SRAMs, flush with the
+# core top, have their pins on the M4 tracks.
 set row_height 0.270
 set site_width 0.054
-set rows [expr {8 * round((sqrt($core_area / $aspect) / $row_height - 4) / 8.0) + 4}]
+set rows 460
+set site_pairs 1844
 set core_height [expr {$rows * $row_height}]
-set site_pairs [expr {round($core_area / $core_height / (2 * $site_width))}]
 set core_width [expr {$site_pairs * 2 * $site_width}]
 
 # The margin is the smallest multiple of the row height, the site width and the
