@@ -4,7 +4,8 @@ Design review
 The block plan was reviewed against the requirements alone by working
 concrete cases through it. Each row below is a fault that a case showed,
 with the fix now in the plan and the test or run that covers it. Rows
-D1 to D3 come from a second reading of the plan. Bench runs are named by
+D1 to D3 come from a second reading of the plan, and rows S1 to S4 from the
+reading of the 1.25 GHz grade. Bench runs are named by
 their plusargs (``+test=NAME``).
 
 .. list-table::
@@ -166,3 +167,45 @@ their plusargs (``+test=NAME``).
        of that tap, so an acknowledge that was already given wins.
      - bench ``reset_waiting`` (a weight-store write waiting behind a
        weight load when the core reset arrives), passed in runs 07 and 10
+   * - S1
+     - The SRAM derate scaled only the macros' arcs, so their typical 50 ps
+       setup time stood unscaled at SS. The capture address into the sample
+       macros had +119.6 ps at 909 ps and would keep about +10 ps at
+       800 ps, less than a setup time scaled as the kit's own flop scales.
+     - medium
+     - The SRAMs' setup and hold times take a 10% derate in both grades and
+       both modes (55 ps each; the hold derate stands above one, since a
+       hold check takes the early derate). A write path that fell short
+       would be registered beside its macro. None did, so none is.
+     - sign-off ``slack`` and ``sdc`` on both grades, and the endpoint
+       report at SS (runs 11 and 12)
+   * - S2
+     - Three of the ten worst endpoints ended at layer one's ``total``, which
+       a stage in the partial sums does not shorten.
+     - medium
+     - Every ``clk`` endpoint under +109 ps at 909 ps was listed before any
+       change (251, all in the adder trees, the multipliers and
+       ``PASSES``). A stage at the totals is allowed. Synthesis at 800 ps
+       closed them all, so no stage was added.
+     - endpoint report by class at 1.0 (run 11) and at 800 ps (run 12); the
+       locked bench at 800 ps, first LLR 15 cycles and 37,015 cycles
+       (run 12)
+   * - S3
+     - A split ``PASSES`` whose upper half steps a cycle after the lower
+       half wraps reads U x 65,536 in that cycle, and no bench run reaches
+       a wrap.
+     - medium
+     - The split is planned with both halves stepping on one edge and a
+       proof against a 32-bit counter. The 32-bit counter met 800 ps after
+       synthesis at that period, so it was not split.
+     - endpoint report at 800 ps (run 12), ``pass_count`` among the
+       register-to-register endpoints that meet
+   * - S4
+     - The AXI4-Lite ports keep 900 ps outside, so ``axi_clk`` paths lose
+       218 ps at 800 ps, not 109 ps.
+     - low
+     - ``axi_clk`` paths and ports are judged against 218 ps, in a report
+       by capturing clock.
+     - endpoint report at 1.0 with a margin per clock (run 11, no
+       ``axi_clk`` endpoint under +218 ps) and sign-off ``slack`` on
+       ``nnd_1250`` (run 12)

@@ -35,8 +35,8 @@ east edge. The west edge carries none.
 Clocks
 ------
 
-- ``clk`` (909 ps) and ``axi_clk`` (1,818 ps) both enter at the south-west
-  corner. ``axi_clk`` is divided from ``clk`` outside the block and must rise
+- ``clk`` (909 ps, 800 ps in the 1.25 GHz grade) and ``axi_clk`` (twice
+  ``clk``'s period) both enter at the south-west corner. ``axi_clk`` is divided from ``clk`` outside the block and must rise
   with every other rising edge of ``clk``.
 - The two clocks must reach their ports within 20 ps of each other, in
   either direction, at every corner. The block's constraints spend that
@@ -97,7 +97,8 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views below in ``build/nnd/handoff/`` from a
-clean checkout and reads each of them back. None of them is committed.
+clean checkout and reads each of them back (``LEVEL=nnd_1250`` for the
+1.25 GHz grade). None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -130,6 +131,38 @@ clean checkout and reads each of them back. None of them is committed.
      - Scan chains in shift order, for pattern generation and the chip's
        test.
 
+Speed grades
+------------
+
+The block comes in two grades, built from the same RTL and scripts. Each
+grade has its own layout and its own set of the views above, with the same
+file names, in its own folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` / ``axi_clk``
+     - Views
+     - Release
+   * - ``nnd``, 1.1 GHz
+     - 909 / 1,818 ps
+     - ``build/nnd/handoff/``
+     - 1.0 and 1.1
+   * - ``nnd_1250``, 1.25 GHz
+     - 800 / 1,600 ps
+     - ``build/nnd_1250/handoff/``
+     - 1.1
+
+The outline, the pins and their positions, the supply pins, the macros and
+their placement, the modes, the port budgets and every requirement of
+these notes are the same in both grades, so either LEF can be placed in the
+same slot. Synthesis maps each grade to its own period, so the netlists
+differ, and with them the GDS, the SPEF, the arcs of the Liberty views, the
+arrivals in the SDC files and the order of the flops in each scan chain.
+Take every file of one grade from that grade's folder: a view of one grade
+does not describe the layout of the other.
+
 Liberty views
 -------------
 
@@ -155,7 +188,7 @@ Constraints
 -----------
 
 The SDC files hold every clock, uncertainty, derate (with the 0.90 and 1.10
-cell derates of the two SRAM cells), case value, exception, driving cell,
+delay derates and the 1.10 setup and hold derates of the two SRAM cells), case value, exception, driving cell,
 load and port delay as plain numbers against the block's clock ports, with
 propagated clocks, and need no sign-off helper. Each file's first line says
 that it is generated and from what.

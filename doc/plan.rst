@@ -179,8 +179,8 @@ first must stay under 46 cycles.
 Clocks and resets
 -----------------
 
-``clk`` (909 ps) and ``axi_clk`` (1,818 ps) come from one source outside the
-block, and ``axi_clk`` rises on every other ``clk`` edge. The crossing is
+``clk`` (909 ps, or 800 ps in the 1.25 GHz grade) and ``axi_clk`` (twice
+``clk``'s period) come from one source outside the block, and ``axi_clk`` rises on every other ``clk`` edge. The crossing is
 synchronous and timed by STA with no synchronizer. The divider is outside
 the block, so the two clocks may reach their ports at different times. The
 integration notes hold that offset to 20 ps in either direction, and the
@@ -216,7 +216,7 @@ Modes
      - Clocks
      - Notes
    * - ``func``
-     - ``clk`` 909 ps, ``axi_clk`` 1,818 ps
+     - ``clk`` 909 ps, ``axi_clk`` 1,818 ps (800 and 1,600 ps in ``nnd_1250``)
      - ``scan_en`` held at 0
    * - ``shift``
      - both 10 ns
@@ -239,7 +239,8 @@ M1 and M2 carry the rails, M5 and M6 the straps, and M8 and M9 the block's
 top grid with its supply pins. Signals route up to M7. The macros' M4
 supply pins are reached from M5 straps over them. Static IR drop is held to
 2% of the supply on each rail at the typical corner, with every 256x128
-taken as active at 4 mW and the 64x256 at 2 mW.
+taken as active at 4 mW and the 64x256 at 2 mW (4.6 and 2.3 mW in the
+1.25 GHz grade).
 
 Floorplan
 ---------
@@ -360,3 +361,85 @@ of 2.16 um all round (the smallest common multiple of the row height, the
 site and the M1 to M5 pitches), so it is 203.47 x 128.52 um, or
 26,150 um2. The outline froze with the RTL, and the die area is a
 sign-off goal of 26,000 to 26,151 um2.
+
+Speed grades
+------------
+
+The block is built in two grades from one RTL, in the same outline, with
+the same macros, pins, modes and port names. Each grade is a level with its
+own sign-off configuration, build folder, layout and hand-off views. The
+clock periods are set once, in the level's configuration, and the
+constraints, the flow and the testbench read them from there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``clk``
+     - ``axi_clk``
+     - Reader
+     - Release
+   * - ``nnd``
+     - 909 ps
+     - 1,818 ps
+     - 2.2 GS/s
+     - 1.0
+   * - ``nnd_1250``
+     - 800 ps
+     - 1,600 ps
+     - 2.5 GS/s
+     - 1.1
+
+The absolute targets are the same in both grades: 27 ps setup and 8 ps hold
+uncertainty, the port budgets, 350 and 420 ps of insertion delay, 80 ps of
+skew, SLVT at most 25% of the cells, 2% IR drop on each rail, and signals
+up to M7. ``shift`` runs both clocks at 10 ns in both grades. The port
+budgets are absolute, so every ``clk`` path loses 109 ps at 800 ps and
+every ``axi_clk`` path 218 ps. A crossing path loses 109 ps, because its
+setup edge pair is one ``clk`` period apart in both grades.
+
+.. list-table:: Budgets inside the block
+   :header-rows: 1
+
+   * - Path
+     - At 909 ps
+     - At 800 ps
+   * - ``clk`` register to register, less uncertainty
+     - 882 ps
+     - 773 ps
+   * - ``axi_clk`` register to register
+     - 1,791 ps
+     - 1,573 ps
+   * - Crossing, either way, less 47 ps
+     - 862 ps
+     - 753 ps
+   * - ``fe_*`` inputs
+     - about 540 ps
+     - about 430 ps
+   * - ``ext_*`` and ``llr_*``
+     - about 450 ps
+     - about 340 ps
+   * - ``s_axi_*`` and ``irq``
+     - about 870 ps
+     - about 650 ps
+   * - SRAM write (address, data, enables), less 55 ps setup
+     - 827 ps
+     - 718 ps
+   * - SRAM read, after 240 ps clock to output
+     - 642 ps
+     - 533 ps
+
+The SRAM views are typical only, so their arcs and their setup and hold
+times carry a 10% derate in both grades. The macro's 50 ps setup time is
+then 55 ps and its 218 ps clock to output 240 ps. Each SRAM is clocked 0 to
+22 ps before its registers, which comes off a write path's budget. For IR
+drop the 1.25 GHz grade takes every active 256x128 at 4.6 mW and the
+64x256 at 2.3 mW, the 1.1 GHz estimates scaled by the clock ratio (1.136)
+and rounded up.
+
+Synthesis maps each grade to its own period, so the two netlists differ
+while the RTL and every layout script are shared. The 1.25 GHz grade
+closed on that mapping alone, with no stage added (run 12), so both grades
+have the latency of the Pipeline and latency section: the first LLR 15
+cycles after the first buffer read (12.0 ns at 800 ps), 4,608 cycles a
+pass, and 37,015 cycles for eight passes (0.996 LLR a cycle).

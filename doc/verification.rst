@@ -6,7 +6,10 @@ written from the interface document, against a Python reference model
 (``model/nnd_model.py``) and an independent model in the bench itself
 (``tb/nnd_tb_model.sv``). Sign-off runs the bench in Verilator on the RTL
 and on the synthesized and final netlists, and draws mutants of the RTL to
-judge it.
+judge it. Each speed grade runs the same bench at its own ``clk`` period
+(909 ps for ``nnd``, 800 ps for ``nnd_1250``), which sign-off passes to it
+from the grade's design file. The bench is the one of release 1.0 and is
+held unchanged for the 1.25 GHz grade.
 
 Reference model and vectors
 ---------------------------

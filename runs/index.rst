@@ -125,11 +125,30 @@ tree and propagated clocks after it. Area is the standard-cell area without fill
      - 0
      - 0
      - 3,626
+   * - 11 the 1.0 layout at 800 ps (``nnd_1250``)
+     - ea1dcc3, report 2a58c61
+     - endpoint report under the grade's margins
+     - -84.4 (projected)
+     - 251 endpoints
+     -
+     -
+     -
+     - 3,626
+   * - 12 ``nnd_1250``, synthesis at 800 ps
+     - 3c9deb6
+     - sign-off, SIGNOFF PASS, hand-off views
+     - +24.3
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 3,770
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``03_backend_bringup.rst``, ``04_first_signoff.rst``,
 ``05_bench_reset_fix.rst``, ``06_whole_signoff.rst``,
 ``07_signoff_after_bench.rst``, ``08_signoff_new_limits.rst``,
-``09_closed_layout.rst``, ``10_release.rst``. ``signoff.csv`` holds
-the figures of the last whole sign-off run, which sign-off's ``record``
-check compares against.
+``09_closed_layout.rst``, ``10_release.rst``, ``11_grade_endpoints.rst``,
+``12_grade_mapping.rst``. ``signoff.csv`` holds the figures of the last
+recorded whole sign-off run of each level (``nnd`` and ``nnd_1250``),
+which sign-off's ``record`` check compares against.

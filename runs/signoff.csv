@@ -16,3 +16,20 @@ nnd,sustained_llr_per_cycle,0.995921
 nnd,synth_cells,21070
 nnd,timed_endpoints,22752
 nnd,wire_length_um,175611
+nnd_1250,bench_cycles,37015
+nnd_1250,bench_first_llr_cycles,15
+nnd_1250,bench_pass_cycles,4608
+nnd_1250,cell_area_um2,3770.32
+nnd_1250,core_area_um2,24734.7
+nnd_1250,die_area_um2,26150.2
+nnd_1250,excepted_endpoints,8
+nnd_1250,exceptions,9
+nnd_1250,hold_slack_ns,0.00847
+nnd_1250,max_delays_ns,12.4
+nnd_1250,period_ns,0.8
+nnd_1250,power_mw,67.8905
+nnd_1250,setup_slack_ns,0.024306
+nnd_1250,sustained_llr_per_cycle,0.995921
+nnd_1250,synth_cells,21949
+nnd_1250,timed_endpoints,22752
+nnd_1250,wire_length_um,186802
