@@ -26,12 +26,13 @@ Ports
      - in
      -
      - SW
-     - Core clock, 909 ps (1.1 GHz)
+     - Core clock, 909 ps (1.1 GHz), or 800 ps (1.25 GHz) in ``nnd_1250``
    * - ``axi_clk``
      - in
      -
      - SW
-     - AXI4-Lite clock, 1,818 ps, divided from ``clk`` outside the block;
+     - AXI4-Lite clock, twice ``clk``'s period (1,818 or 1,600 ps), divided
+       from ``clk`` outside the block;
        its rising edges coincide with every other rising edge of ``clk``
    * - ``rst_n``
      - in
