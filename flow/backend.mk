@@ -15,7 +15,7 @@ BACKEND_COMMON = flow/corners.tcl flow/constraints.tcl flow/scan_enable.tcl flow
 ECO         ?= 0
 FINAL_FROM   = $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB))
 
-.PHONY: cts route eco final gds reports endpoints test-backend-checks
+.PHONY: cts route eco final gds reports endpoints test-backend-checks picture
 
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
@@ -114,9 +114,11 @@ test-backend-checks: $(FINAL_DEF)
 
 
 # README PICTURE
-# The committed picture of the routed block, with the wires hidden so that
-# the cells and macros show.
-doc/images/nnd_layout.png: $(FINAL_DEF) flow/picture.tcl
+# The committed picture of each level's routed block, with the wires hidden
+# so that the cells and macros show.
+picture: doc/images/$(LEVEL)_layout.png
+
+doc/images/$(LEVEL)_layout.png: $(FINAL_DEF) flow/picture.tcl
 	mkdir -p $(@D)
 	DEF=$(FINAL_DEF) IMAGE=$@ WIDTH=600 HIDE_WIRES=1 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS)/readme_picture.log 2>&1 \
