@@ -200,32 +200,64 @@ foreach entry $tree {
 }
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the
-# nearest net two levels above the register leaves, so that its clock comes
-# no later than its registers' clock. The SRAM inputs need 50 ps of hold, and
-# each picosecond that their clock comes early is one less to pad there.
-# Their setup has over 100 ps to spare at the slow corner.
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the free
+# tree so that its clock comes 0 to 22 ps before the registers that write
+# into it. The SRAM inputs need 55 ps of hold, and each picosecond that their
+# clock comes late is one more to pad there. The buffer first hangs on the
+# nearest net two levels above the register leaves. The nets of the free
+# tree near the pin are then tried in the order of the arrival that they
+# promise, each one timed with each buffer size, and the pair that lands
+# nearest the window's centre is kept.
 set sram_buffer_cell BUFx4_ASAP7_75t_L
+set sram_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set sram_early 11.0
+set sram_reach 40.0
+set sram_tries 8
 set feeds {}
+set free_nets {}
 foreach entry $tree {
     lassign $entry net depth
     if {$depth == $leaf_depth - 2} {
         lappend feeds $net
     }
+    if {$depth > 0} {
+        lappend free_nets $net
+    }
 }
-set sram_buffer_master [[ord::get_db] findMaster $sram_buffer_cell]
-foreach sram $srams {
-    set clock_pin [$sram findITerm clk]
-    lassign [centre [$clock_pin getBBox]] pin_x pin_y
+
+proc net_distance {net x y} {
+    lassign [centre [[[net_driver $net] getInst] getBBox]] net_x net_y
+    expr {abs($net_x - $x) + abs($net_y - $y)}
+}
+
+proc nearest_net {nets x y} {
     set nearest ""
-    foreach net $feeds {
-        lassign [centre [[[net_driver $net] getInst] getBBox]] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    foreach net $nets {
+        set distance [net_distance $net $x $y]
         if {$nearest eq "" || $distance < $nearest_distance} {
             set nearest $net
             set nearest_distance $distance
         }
     }
+    return [list $nearest $nearest_distance]
+}
+
+proc driver_arrival {net} {
+    set driver [net_driver $net]
+    clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] clk slow
+}
+
+proc feed_sram {buffer net} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+}
+
+set sram_buffer_master [[ord::get_db] findMaster $sram_buffer_cell]
+foreach sram $srams {
+    set clock_pin [$sram findITerm clk]
+    lassign [centre [$clock_pin getBBox]] pin_x pin_y
+    lassign [nearest_net $feeds $pin_x $pin_y] feed feed_distance
 
     # The buffer stands in front of the pin, outside the keep-out.
     set box [$sram getBBox]
@@ -236,13 +268,51 @@ foreach sram $srams {
     set buffer [odb::dbInst_create $block $sram_buffer_master "[$sram getName]_clock_buffer"]
     set sram_net [odb::dbNet_create $block "[$sram getName]_clock"]
     $sram_net setSigType CLOCK
-    [$buffer findITerm A] connect $nearest
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $sram_net
     $clock_pin connect $sram_net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "%s: clock buffer fed from %s, %.1f um away" [$sram getName] [$nearest getName] \
-        [expr {double($nearest_distance) / $dbu}]]
+    global_connect
+    estimate_parasitics -placement
+
+    set sram_pin [get_pins [$sram getName]/clk]
+    set inputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input"]
+    set writers {}
+    foreach pin [get_fanin -to $inputs -flat -startpoints_only] {
+        if {![get_property $pin is_port] && ![catch {clock_arrival $pin clk slow} arrival]} {
+            lappend writers $arrival
+        }
+    }
+    set target [expr {[mean_of $writers] - $sram_early}]
+    set buffer_delay [expr {[clock_arrival $sram_pin clk slow] - [driver_arrival $feed]}]
+
+    set candidates {}
+    foreach net $free_nets {
+        if {[net_distance $net $pin_x $pin_y] <= $feed_distance + $sram_reach * $dbu} {
+            lappend candidates [list [expr {abs([driver_arrival $net] + $buffer_delay - $target)}] $net]
+        }
+    }
+    set best [list $feed $sram_buffer_cell]
+    set best_error [expr {abs([clock_arrival $sram_pin clk slow] - $target)}]
+    foreach cell $sram_buffer_cells {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$sram_tries - 1}]] {
+            set net [lindex $candidate 1]
+            feed_sram $buffer $net
+            set error [expr {abs([clock_arrival $sram_pin clk slow] - $target)}]
+            if {$error < $best_error} {
+                set best [list $net $cell]
+                set best_error $error
+            }
+        }
+    }
+    lassign $best net cell
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    feed_sram $buffer $net
+    puts [format "%s: clock %s fed from %s, %.1f um away, clock %.1f ps before its %d writers' mean (slow)" \
+        [$sram getName] $cell [$net getName] [expr {double([net_distance $net $pin_x $pin_y]) / $dbu}] \
+        [expr {[mean_of $writers] - [clock_arrival $sram_pin clk slow]}] [llength $writers]]
 }
 global_connect
 estimate_parasitics -placement
