@@ -309,9 +309,10 @@ Only the root segment is built by hand: one root buffer for each clock
 is placed at the south-west corner, and the tree builder balances below
 it with the wire RC of M5. The pipeline gate, which drives about 2,000
 flops at H = 5, is cloned into ten regional copies of about 200 flops
-each. Each SRAM takes its own clock buffer on the register tree, two
-levels above the register leaves, so it is clocked 0 to 22 ps before its
-registers. Three buffers after the ``axi_clk`` root bring its registers
+each. Each SRAM takes its own clock buffer on the register tree, fed from
+the nearby tree net that clocks it 0 to 22 ps before the registers that
+write into it, because its 55 ps hold time is padded by hold buffers for
+every picosecond that its clock comes late. Three buffers after the ``axi_clk`` root bring its registers
 to the mean of ``clk``. Each clock's port registers
 form one group whose arrivals stay within 40 ps of each other, because
 sign-off holds them to 5% of the period around their mean, and
