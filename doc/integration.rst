@@ -85,13 +85,16 @@ Power
 - VDD and VSS pins are on M8 and M9 over the whole block, and the chip's
   grid must reach them there.
 - The static IR drop inside the block is budgeted at 2% of the supply on
-  each rail, measured from the M9 pins. Run 10 gave 0.86% on VDD and 1.06%
-  on VSS (7.4 mV) with every 256x128 macro taken as 4 mW and the 64x256 as
-  2 mW. The drops of the levels add, so the chip's grid must hold its own
-  drop to the pins within the chip's budget less the block's 2%.
-- Power at the sustained workload is 59.4 mW at TT (run 10), 47.6 mW of it
-  in the SRAM macros. The macro figures come from their typical views and
-  the stated macro power, so the total is an estimate.
+  each rail, measured from the M9 pins. In run 13 the 1.1 GHz grade gave
+  0.86% on VDD and 1.07% on VSS (7.5 mV), with every 256x128 macro taken
+  as 4 mW and the 64x256 as 2 mW, and the 1.25 GHz grade gave
+  0.99% on VDD and 1.23% on VSS (8.6 mV), with 4.6 and 2.3 mW. The drops of the levels add, so
+  the chip's grid must hold its own drop to the pins within the chip's
+  budget less the block's 2%.
+- Power at the sustained workload is 59.3 mW at 1.1 GHz and 67.9 mW
+  at 1.25 GHz, at TT (run 13), 47.6 and 54.4 mW of it in the SRAM
+  macros. The macro figures come from their typical views and the stated
+  macro power, so the totals are estimates.
 
 Hand-off views
 --------------
@@ -173,8 +176,9 @@ output a clock-to-output arc. The clock pins carry the minimum pulse width,
 the minimum period and the block's insertion delay as clock tree paths.
 ``scan_en``, which is held low in this mode, the unread address bits 1:0
 and the constant response bits 0 have no arcs. The arcs include the block's
-own insertion delay (about 213 ps on ``clk`` at SS). With propagated clocks
-the chip's own tree up to the block's clock pins adds to them, and with
+own insertion delay (about 211 ps on ``clk`` at SS in both grades, run 13).
+With propagated clocks the chip's own tree up to the block's clock pins
+adds to them, and with
 ideal clocks the timer takes the insertion delay back out through the clock
 tree paths.
 

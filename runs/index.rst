@@ -143,12 +143,30 @@ tree and propagated clocks after it. Area is the standard-cell area without fill
      - 0
      - 0
      - 3,770
+   * - 13 release 1.1, ``nnd``
+     - 4bc8872
+     - sign-off, SIGNOFF PASS and ``--release`` PASS, hand-off views
+     - +22.5
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 3,664
+   * - 13 release 1.1, ``nnd_1250``
+     - 4bc8872
+     - sign-off, SIGNOFF PASS and ``--release`` PASS, hand-off views
+     - +16.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 3,754
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``03_backend_bringup.rst``, ``04_first_signoff.rst``,
 ``05_bench_reset_fix.rst``, ``06_whole_signoff.rst``,
 ``07_signoff_after_bench.rst``, ``08_signoff_new_limits.rst``,
 ``09_closed_layout.rst``, ``10_release.rst``, ``11_grade_endpoints.rst``,
-``12_grade_mapping.rst``. ``signoff.csv`` holds the figures of the last
+``12_grade_mapping.rst``, ``13_release_1_1.rst``. ``signoff.csv`` holds the figures of the last
 recorded whole sign-off run of each level (``nnd`` and ``nnd_1250``),
 which sign-off's ``record`` check compares against.
