@@ -104,3 +104,32 @@ $(EQUIV_SWAPPED_DIR)/different: $(PLACED_NETLIST) $(EQUIV_SCAN_REF) $(GATE_SWAP)
 	[ $$status -eq 1 ] || { echo "swapped gate: exit $$status, expected 1 (not equivalent)"; exit 1; }; \
 	grep -qF "difference for PO: $(SWAPPED_OUTPUT)" run.log
 	touch $@
+
+# FINAL NETLIST AGAINST THE PATCHED RTL
+# The placed-netlist proof does not reach a functional ECO, so an ECO level's
+# final netlist is proved against its patched RTL, with the same scan job.
+EQUIV_FINAL_DIR = $(BUILD)/equiv_final
+FINAL_NETLIST   = $(BUILD)/final_logic.v
+
+.PHONY: equiv-final
+
+equiv-final: $(EQUIV_FINAL_DIR)/equivalent
+
+$(EQUIV_FINAL_DIR):
+	mkdir -p $@
+
+$(FINAL_NETLIST): $(BUILD)/final.odb flow/write_netlist.tcl
+	mkdir -p $(BUILD)/logs
+	IN_DB=$< OUT_NETLIST=$@ $(PNR_RUN) flow/write_netlist.tcl > $(BUILD)/logs/final_netlist.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/final_netlist.log; exit 1; }
+
+$(EQUIV_FINAL_DIR)/equivalent: PLACED_NETLIST = $(FINAL_NETLIST)
+# The checker cannot pair the clock tree's gate clones with the RTL's one
+# gate, so they are merged in the job's copy of the netlist.
+$(EQUIV_FINAL_DIR)/equivalent: $(FINAL_NETLIST) $(EQUIV_SCAN_REF) scripts/merge_gate_clones.py | $(EQUIV_FINAL_DIR)
+	rm -f $@
+	$(call scan_job,$(EQUIV_FINAL_DIR))
+	python3 scripts/merge_gate_clones.py $(EQUIV_FINAL_DIR)/in/net.v $(EQUIV_FINAL_DIR)/in/merged.v
+	mv $(EQUIV_FINAL_DIR)/in/merged.v $(EQUIV_FINAL_DIR)/in/net.v
+	cd $$(realpath $(EQUIV_FINAL_DIR)) && $(EQUIV_RUN) job.yaml
+	touch $@
