@@ -13,7 +13,7 @@ THREADS     ?= 4
 # folder, layout and hand-off views, from the same RTL and scripts. The clock
 # periods are set once, in the configuration's mode vars, and exported here
 # for the constraints, the flow and the testbench.
-LEVELS       = nnd nnd_1250
+LEVELS       = nnd nnd_1250 nnd_eco1 nnd_1250_eco1
 LEVEL       ?= nnd
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 BUILD        = build/$(LEVEL)
@@ -31,6 +31,23 @@ else
 RTL_FILES   := $(wildcard rtl/*.sv)
 RTL_INCLUDES :=
 endif
+
+# FUNCTIONAL ECO LEVELS
+# An ECO level patches the routed layout of its base level. Its RTL is a
+# copy of rtl/ with the patches of eco/ applied, so that rtl/ and tb/ stay as
+# released and make still rebuilds the base levels as they were.
+ECO_LEVELS   = nnd_eco1 nnd_1250_eco1
+PATCHED      = build/eco1
+ifneq ($(filter $(LEVEL),$(ECO_LEVELS)),)
+ECO_BASE     = $(LEVEL:_eco1=)
+RTL_FILES   := $(addprefix $(PATCHED)/,$(RTL_FILES))
+endif
+
+# The build folder that holds a level's floorplan and scan stages: its own,
+# or its base level's for an ECO level. The scan chain list comes from the
+# stitch stage, or from an ECO's edit stage, which adds flops to the chains.
+START_BUILD  = $(if $(ECO_BASE),build/$(ECO_BASE),$(BUILD))
+SCAN_CHAINS_FROM = $(if $(ECO_BASE),$(BUILD)/10_edit.odb,$(BUILD)/5_stitch.odb)
 
 SDC_FUNC     = constraints/nnd_func.sdc
 SDC_SHIFT    = constraints/nnd_shift.sdc
@@ -73,6 +90,7 @@ include tools/tools.mk
 include flow/stages.mk
 include flow/backend.mk
 include flow/handoff.mk
+include flow/eco1.mk
 
 # SYNTHESIS
 .PHONY: all level synth equiv-synth clean levels check-levels FORCE
@@ -80,7 +98,7 @@ include flow/handoff.mk
 all:
 	for level in $(LEVELS); do $(MAKE) --no-print-directory level LEVEL=$$level; done
 
-level: synth place final gds
+level: synth $(if $(ECO_BASE),eco1,place) final gds
 
 synth: $(BUILD)/1_synth.v $(BUILD)/1_synth.sdc
 
@@ -199,8 +217,10 @@ ci-early: $(BUILD)/6_dplace.def
 # results are known. A step that fails while signoff/pending lists its name
 # counts as open (a row LEVEL:STEP), as does the command's own OPEN verdict.
 SIGNOFF_FROM_CLEAN ?= 1
-SIGNOFF_BUILD    = synth floorplan scan gplace stitch place cts route $(if $(filter 1,$(ECO)),eco) final gds handoff
-SIGNOFF_CHECKS   = signoff-command scan-sim xcheck reports check-floorplan check-slices test-backend-checks
+SIGNOFF_BUILD    = synth $(if $(ECO_BASE),eco1-edit eco1-route eco1-repair, \
+                   floorplan scan gplace stitch place cts route $(if $(filter 1,$(ECO)),eco)) final gds handoff
+SIGNOFF_CHECKS   = signoff-command scan-sim xcheck reports check-floorplan check-slices test-backend-checks \
+                   $(if $(ECO_BASE),equiv-final)
 SIGNOFF_RTL_ONLY = xcheck
 SIGNOFF_STEPS    = $(SIGNOFF_OUT)/make_signoff_$(LEVEL)
 SIGNOFF_TABLE    = $(SIGNOFF_OUT)/make_signoff_$(LEVEL).txt

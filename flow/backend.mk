@@ -13,9 +13,9 @@ BACKEND_COMMON = flow/corners.tcl flow/constraints.tcl flow/scan_enable.tcl flow
 # ECO=1 puts the ECO round between routing and the final database. It is off
 # unless the routed design has violations left to mend.
 ECO         ?= 0
-FINAL_FROM   = $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB))
+FINAL_FROM   = $(if $(ECO_BASE),$(BUILD)/12_repair.odb,$(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB)))
 
-.PHONY: cts route eco final gds reports endpoints test-backend-checks picture
+.PHONY: cts route eco final gds reports endpoints limit-endpoints test-backend-checks picture
 
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
@@ -56,11 +56,11 @@ $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
 MEASURE_DEF ?= $(FINAL_DEF)
 MEASURE      = $(OPENROAD) -no_splash -exit
 
-reports: $(MEASURE_DEF) $(SCAN_DB)
+reports: $(MEASURE_DEF) $(START_BUILD)/3_scan.odb
 	mkdir -p $(REPORTS)
 	status=0; \
 	DEF=$(MEASURE_DEF) $(MEASURE) scripts/report_clocks.tcl > $(REPORTS)/clocks.txt 2>&1 || status=1; \
-	DEF=$(MEASURE_DEF) START_DEF=$(BUILD)/3_scan.def $(MEASURE) scripts/check_utilization.tcl \
+	DEF=$(MEASURE_DEF) START_DEF=$(START_BUILD)/3_scan.def $(MEASURE) scripts/check_utilization.tcl \
 	  > $(REPORTS)/utilization.txt 2>&1 || status=1; \
 	DEF=$(MEASURE_DEF) $(MEASURE) scripts/check_vt.tcl > $(REPORTS)/vt.txt 2>&1 || status=1; \
 	DEF=$(MEASURE_DEF) SLOTS=$(REPORTS)/slices.tsv $(CHECK_SLICES) > $(REPORTS)/slices_routed.txt 2>&1 || status=1; \
@@ -123,6 +123,19 @@ doc/images/$(LEVEL)_layout.png: $(FINAL_DEF) flow/picture.tcl
 	DEF=$(FINAL_DEF) IMAGE=$@ WIDTH=600 HIDE_WIRES=1 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOGS)/readme_picture.log 2>&1 \
 	  || { tail -n 30 $(LOGS)/readme_picture.log; exit 1; }
+
+# LIMIT ENDPOINTS
+# The output LLR register and the sequencer's command registers, which the
+# output limit of ECO 1 changes, at SS and FF in functional mode.
+LIMIT_ENDPOINTS = u_datapath.u_layer2.llr_data*/D u_sequencer.queue_*/D u_sequencer.pass_*/D
+
+limit-endpoints: $(FINAL_DEF)
+	mkdir -p $(REPORTS)
+	for corner in ss ff; do \
+	  DEF=$(FINAL_DEF) CORNER=$$corner SDC_FILE=$(SDC_FUNC) COUNT=0 ENDPOINTS="$(LIMIT_ENDPOINTS)" \
+	    $(MEASURE) scripts/report_endpoints.tcl > $(REPORTS)/limit_endpoints_$$corner.txt 2>&1 \
+	    || { tail -n 20 $(REPORTS)/limit_endpoints_$$corner.txt; exit 1; }; \
+	done
 
 # WORST ENDPOINTS
 # The worst setup endpoints at SS and hold endpoints at FF in each mode, with

@@ -68,8 +68,8 @@ CHECK_DEF   ?= $(BUILD)/6_dplace.def
 CHECK_FLOORPLAN = $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 CHECK_SLICES    = $(OPENROAD) -no_splash -exit scripts/check_slices.tcl
 
-check-floorplan: $(CHECK_DEF) $(SCAN_DB)
-	DEF=$(CHECK_DEF) START_DEF=$(BUILD)/3_scan.def CHAINS=$(REPORTS)/scan_chains.txt $(CHECK_FLOORPLAN)
+check-floorplan: $(CHECK_DEF) $(START_BUILD)/3_scan.odb
+	DEF=$(CHECK_DEF) START_DEF=$(START_BUILD)/3_scan.def CHAINS=$(REPORTS)/scan_chains.txt $(CHECK_FLOORPLAN)
 
 check-slices: $(CHECK_DEF)
 	DEF=$(CHECK_DEF) SLOTS=$(REPORTS)/slices.tsv $(CHECK_SLICES)

@@ -170,3 +170,32 @@ if {[dict size $margins]} {
         }
     }
 }
+
+# CHOSEN ENDPOINTS
+# ENDPOINTS, optional, lists pin patterns whose worst path is reported, each
+# pin once, however it ranks.
+if {[info exists ::env(ENDPOINTS)]} {
+    set chosen_format "%8s %5s %-8s %-32s %-50s %s"
+    puts ""
+    puts "chosen endpoints"
+    puts [format $chosen_format slack depth from class startpoint endpoint]
+    foreach pattern $::env(ENDPOINTS) {
+        set pins [get_pins -quiet $pattern]
+        if {![llength $pins]} {
+            puts "FAIL no pin matches $pattern"
+            exit 1
+        }
+        foreach pin $pins {
+            set path_end [lindex [find_timing_paths -to $pin -path_delay $delay -group_path_count 1] 0]
+            if {$path_end eq ""} {
+                puts "FAIL no timed path to [get_full_name $pin]"
+                exit 1
+            }
+            set start [get_property $path_end startpoint]
+            set start_clock [get_name [get_property $path_end startpoint_clock]]
+            set end_clock [get_name [get_property $path_end endpoint_clock]]
+            puts [format "%8.1f %5d %-8s %-32s %-50s %s" [get_property $path_end slack] [logic_depth [$path_end path]] \
+                $start_clock [path_class $start $pin $start_clock $end_clock] [get_full_name $start] [get_full_name $pin]]
+        }
+    }
+}

@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+"""Splice the routed nets of the patch into the unrouted DEF.
+
+  eco1_splice.py UNROUTED.def ROUTED.def NETS.txt OUT.def
+"""
+
+import re
+import sys
+
+
+def net_entries(lines):
+    """Index of each net's first and last line in the NETS section."""
+    entries = {}
+    inside = False
+    start = name = None
+    for index, line in enumerate(lines):
+        if re.match(r"^NETS \d+ ;", line):
+            inside = True
+            continue
+        if inside and line.startswith("END NETS"):
+            break
+        if not inside:
+            continue
+        match = re.match(r"^\s*- (\S+)", line)
+        if match:
+            start, name = index, match.group(1)
+        if start is not None and line.rstrip().endswith(";"):
+            entries[name] = (start, index)
+            start = None
+    return entries
+
+
+def main(argv):
+    if len(argv) != 5:
+        raise SystemExit(__doc__)
+    unrouted = open(argv[1]).read().split("\n")
+    routed = open(argv[2]).read().split("\n")
+    names = [name for name in open(argv[3]).read().split() if name]
+    unrouted_entries = net_entries(unrouted)
+    routed_entries = net_entries(routed)
+    replacements = {}
+    for name in names:
+        escaped = name
+        if escaped not in unrouted_entries:
+            raise SystemExit(f"net {name} is not in {argv[1]}")
+        if escaped not in routed_entries:
+            raise SystemExit(f"net {name} is not a regular net of {argv[2]}")
+        first, last = routed_entries[escaped]
+        block = routed[first:last + 1]
+        pins = len(re.findall(r"\(\s*\S+\s+\S+\s*\)", " ".join(block).split("+")[0]))
+        if pins > 1 and not any("ROUTED" in line for line in block):
+            raise SystemExit(f"net {name} has {pins} pins and no wires in {argv[2]}")
+        replacements[unrouted_entries[escaped]] = block
+    output = []
+    skip_until = -1
+    starts = {first: (last, block) for (first, last), block in replacements.items()}
+    for index, line in enumerate(unrouted):
+        if index <= skip_until:
+            continue
+        if index in starts:
+            last, block = starts[index]
+            output.extend(block)
+            skip_until = last
+            continue
+        output.append(line)
+    with open(argv[4], "w") as handle:
+        handle.write("\n".join(output))
+    print(f"splice: {len(replacements)} nets routed into {argv[4]}")
+
+
+if __name__ == "__main__":
+    main(sys.argv)
