@@ -145,11 +145,12 @@ check-levels:
 # Each step is a make of its own, run in this order, and the first failure
 # ends the run.
 CI_STEPS       = model-tests check-levels function xcheck bench-sizes synth place layout-checks equiv-placed equiv-fails \
-                 scan early nnd_1250-place nnd_1250-equiv-placed nnd_1250-early
+                 scan early nnd_1250-place nnd_1250-equiv-placed nnd_1250-early \
+                 nnd_eco1-patched-bench nnd_eco1-early nnd_1250_eco1-early
 CI_TIMES       = build/ci_times.txt
 SIGNOFF_OUT    = build/signoff
 
-.PHONY: ci $(addprefix ci-,$(filter-out nnd_1250-%,$(CI_STEPS)))
+.PHONY: ci $(addprefix ci-,$(filter-out nnd_%,$(CI_STEPS)))
 
 ci:
 	@mkdir -p $(dir $(CI_TIMES))
@@ -170,6 +171,21 @@ ci:
 # The faster grade is placed, proved and held to its limits too.
 ci-nnd_1250-%:
 	$(MAKE) --no-print-directory ci-$* LEVEL=nnd_1250
+
+# The ECO levels: the lock and the patched copy's bench, and the early check
+# on each ECO's edited placement.
+ci-nnd_eco1-%:
+	$(MAKE) --no-print-directory ci-$* LEVEL=nnd_eco1
+
+ci-nnd_1250_eco1-%:
+	$(MAKE) --no-print-directory ci-$* LEVEL=nnd_1250_eco1
+
+ci-patched-bench: $(PATCHED)/applied
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench-$(LEVEL) -j $(THREADS) \
+	  | tee $(SIGNOFF_OUT)/ci-bench-$(LEVEL).log
+	tail -n 1 $(SIGNOFF_OUT)/ci-bench-$(LEVEL).log | grep -q "^SIGNOFF PARTIAL"
+	! grep -Eq '"status": "(fail|error)"' $(SIGNOFF_OUT)/ci-bench-$(LEVEL)/report.json
 
 ci-model-tests:
 	test -n "$(wildcard tests/test_*.py)" || { echo "ci: no model tests in tests/"; exit 1; }
@@ -202,7 +218,7 @@ ci-scan: scan-sim test-scan-sim-fails
 
 # PARTIAL is the best verdict of an early run. The report is read as well, so
 # that a failed check under a pending row still fails CI.
-ci-early: $(BUILD)/6_dplace.def
+ci-early: $(if $(ECO_BASE),$(BUILD)/10_edit.def,$(BUILD)/6_dplace.def)
 	mkdir -p $(SIGNOFF_OUT)
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/ci-early-$(LEVEL) -j $(THREADS) \
 	  | tee $(SIGNOFF_OUT)/ci-early-$(LEVEL).log

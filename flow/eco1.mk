@@ -91,3 +91,50 @@ $(REPAIR_DB): $(REPAIR_ROUTE_DB) flow/eco1_fill.tcl
 	$(call run_stage,flow/eco1_fill.tcl,$<)
 
 endif
+
+# ECO SHAPES
+# The new cells and the rerouted wires, for the map of sampled DRC windows.
+ifneq ($(ECO_BASE),)
+.PHONY: eco1-boxes
+eco1-boxes: $(REPORTS)/eco1_boxes.tsv
+
+$(REPORTS)/eco1_boxes.tsv: $(FINAL_DB) flow/eco1_boxes.tcl
+	IN_DB=$< OUT_BOXES=$@ CELL_LISTS="$(REPORTS)/eco1_added.txt $(REPORTS)/eco1_repair_added.txt" \
+	  NET_LISTS="$(REPORTS)/11_route_nets.txt $(wildcard $(REPORTS)/12_repair_routed_nets.txt)" \
+	  $(PNR_RUN) flow/eco1_boxes.tcl > $(LOGS)/eco1_boxes.log 2>&1 || { tail -n 20 $(LOGS)/eco1_boxes.log; exit 1; }
+endif
+
+# SAMPLED DRC
+# Sign-off's deck runs on a draw of the die's 21 by 13 windows. Seeds 1 to 4
+# draw again, each in its own folder, and the ECO's windows are counted
+# against all draws.
+DRC_SEEDS    = 1 2 3 4
+DRC_DRAWS    = $(SIGNOFF_OUT)/$(LEVEL)/drc $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/drc_$(LEVEL)_seed$(seed)/drc)
+
+.PHONY: drc-draws drc-windows
+
+drc-draws:
+	for seed in $(DRC_SEEDS); do \
+	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(THREADS) --out $(SIGNOFF_OUT)/drc_$(LEVEL)_seed$$seed \
+	    > $(SIGNOFF_OUT)/drc_$(LEVEL)_seed$$seed.log 2>&1; \
+	  tail -n 1 $(SIGNOFF_OUT)/drc_$(LEVEL)_seed$$seed.log; \
+	done
+
+drc-windows: $(if $(ECO_BASE),$(REPORTS)/eco1_boxes.tsv)
+	die=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit; exit}' $(FINAL_DEF)); \
+	$(PYTHON_EXE) scripts/drc_windows.py $(if $(ECO_BASE),--eco $(REPORTS)/eco1_boxes.tsv) $$die 21 13 $(DRC_DRAWS) \
+	  | tee $(REPORTS)/drc_windows.txt
+
+# MUTANT DRAWS
+# Sign-off's default draw does not reach the limit logic, so further draws,
+# each in its own folder, mutate it.
+MUTANT_SEEDS = 2 5 9 12 13
+
+.PHONY: mutant-draws
+
+mutant-draws: $(PATCHED)/applied
+	for seed in $(MUTANT_SEEDS); do \
+	  signoff run $(SIGNOFF_CONFIG) --only mutants --seed $$seed -j $(THREADS) --out $(SIGNOFF_OUT)/mutants_$(LEVEL)_seed$$seed \
+	    > $(SIGNOFF_OUT)/mutants_$(LEVEL)_seed$$seed.log 2>&1; \
+	  grep -E "^(PASS|FAIL|ERROR) +mutants" $(SIGNOFF_OUT)/mutants_$(LEVEL)_seed$$seed.log || tail -n 3 $(SIGNOFF_OUT)/mutants_$(LEVEL)_seed$$seed.log; \
+	done

@@ -218,8 +218,9 @@ detailed_placement
 check_placement
 
 # CLOCKS
-# A new flop takes the leaf net of the nearest flop that the free clk tree
-# clocks (no clock gate on the way), so no tree cell is added.
+# A new flop takes the leaf net of the nearest flop of its own unit that the
+# free clk tree clocks (no clock gate on the way), so no tree cell is added
+# and the unit's paths keep their skew.
 proc free_clock_port {net} {
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -273,7 +274,12 @@ puts $clock_report "flop\tleaf net\tbeside"
 foreach entry $clocks {
     lassign $entry name pin
     set inst [dict get $new_flops [db_name $name]]
-    set neighbour [nearest $inst $free_flops]
+    set unit [lindex [split $name .] 0]
+    set group [lmap flop $free_flops {expr {[string match $unit.* [$flop getName]] ? $flop : [continue]}}]
+    if {![llength $group]} {
+        error "eco edit: no free-clock flop of $unit for $name"
+    }
+    set neighbour [nearest $inst $group]
     set leaf [[$neighbour findITerm CLK] getNet]
     [$inst findITerm $pin] connect $leaf
     [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]

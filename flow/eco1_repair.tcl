@@ -53,10 +53,12 @@ foreach net [$block getNets] {
 
 # REPAIR
 # Start cells stay LOCKED in place, so only added buffers are legalized.
+# Setup keeps a 10 ps margin, because the repair's own wires are estimated
+# until they are routed (one round without it left -2.9 ps at 800 ps).
 if {$misses} {
     puts "eco repair: timing or limits missed, repairing"
     repair_design
-    repair_timing -setup
+    repair_timing -setup -setup_margin 10
     repair_timing -hold -hold_margin 3
     foreach inst [$block getInsts] {
         if {[dict exists $start_cells [$inst getName]]} {
