@@ -4,8 +4,9 @@ Design review
 The block plan was reviewed against the requirements alone by working
 concrete cases through it. Each row below is a fault that a case showed,
 with the fix now in the plan and the test or run that covers it. Rows
-D1 to D3 come from a second reading of the plan, and rows S1 to S4 from the
-reading of the 1.25 GHz grade. Bench runs are named by
+D1 to D3 come from a second reading of the plan, rows S1 to S4 from the
+reading of the 1.25 GHz grade, and rows E1 to E5 from the reading of
+ECO 1 (release 1.2). Bench runs are named by
 their plusargs (``+test=NAME``).
 
 .. list-table::
@@ -209,3 +210,57 @@ their plusargs (``+test=NAME``).
      - endpoint report at 1.0 with a margin per clock (run 11, no
        ``axi_clk`` endpoint under +218 ps) and sign-off ``slack`` on
        ``nnd_1250`` (run 12)
+   * - E1
+     - The locked bench fills bits 1023:800 of every weight set with a
+       random word, so a limit in bits 804:800 would be non-zero in 31 of
+       32 random sets. The patched design would clip those passes, and the
+       locked model, which reads no bit above 799, expects them unclipped.
+     - high
+     - The limit is ``COMMAND[14:10]`` (``LIMIT``), reserved and written as
+       zero by every command so far. It queues with its command (15 flops)
+       and has no weight-store collision.
+     - all 11 runs of the locked bench on the patched RTL, and the new
+       limit runs (runs 14 and 15)
+   * - E2
+     - Incremental global and detailed routing of the touched nets also
+       moves neighbouring wires and clock trunks, so the rerouted nets
+       outgrow the patch and timing moves on paths that repair of the new
+       cells does not reach (the bases keep only +4.3 ps of hold and
+       +16.3 ps of setup).
+     - high
+     - Only the patch's nets, and held nets over new cells, are routed, in
+       a scratch session that holds every other net as special wires, and
+       spliced into the DEF. The whole design is then timed at SS and FF
+       on extracted wires and repaired where needed.
+     - sign-off ``frozen`` (figures against the ECO goals) and ``slack`` on
+       both ECO levels (run 15)
+   * - E3
+     - The command checks 55 of the 273 DRC windows, drawn by wire density,
+       so a pass condition on the ECO's own windows could never be met by
+       design.
+     - medium
+     - The ECO's cells and rerouted wires are mapped onto the window grid,
+       and how many of those windows the default draw and seeds 1 to 4
+       checked is recorded, with the rest listed as unchecked.
+     - ``make drc-windows`` on both ECO levels (run 15)
+   * - E4
+     - Sign-off's lock wants each configuration to include the locked
+       limits of its own name, the frozen start given as the router's
+       database cannot be read by the open tools, and synthesis run from a
+       layout script would leave the synthesis script.
+     - medium
+     - ``nnd_eco1.limits.toml`` and ``nnd_1250_eco1.limits.toml`` are
+       locked, the start is the base's ``final.def``, and the patched copy
+       is synthesized through the project's synthesis script with the
+       base's settings.
+     - ``signoff lock`` and the ECO levels' bench in CI, and sign-off
+       ``frozen`` reading its start (run 15)
+   * - E5
+     - The floorplan check fails when chains 1 to 7 differ by more than one
+       flop, so new flops added to the nearest chain alone would fail it.
+     - medium
+     - The new flops are shared out over the ``clk`` chains, each in front
+       of the nearest flop of a chain with room, and all seven chains end
+       at 576 flops.
+     - the floorplan check and the scan shift simulation on both ECO
+       layouts (run 15)

@@ -166,6 +166,47 @@ arrivals in the SDC files and the order of the flops in each scan chain.
 Take every file of one grade from that grade's folder: a view of one grade
 does not describe the layout of the other.
 
+Release 1.2
+-----------
+
+Release 1.2 is ECO 1 of the design plan on both grades: the output LLR
+limit in ``COMMAND[14:10]`` of the interface specification. It is a
+layout change inside the block only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Built from
+     - Views
+     - Release
+   * - ``nnd_eco1``, 1.1 GHz
+     - the routed ``nnd`` of release 1.1
+     - ``build/nnd_eco1/handoff/``
+     - 1.2
+   * - ``nnd_1250_eco1``, 1.25 GHz
+     - the routed ``nnd_1250`` of release 1.1
+     - ``build/nnd_1250_eco1/handoff/``
+     - 1.2
+
+- Ports, pins, pin shapes and order, the outline, the supply pins, the
+  macros, the modes, the port budgets and the clock ports are those of the
+  base grade, so the 1.2 LEF can replace the 1.1 LEF of its grade in the
+  same slot unchanged.
+- Software that writes zeros to ``COMMAND[14:10]``, as every 1.1 driver
+  does, sees no change.
+- The netlist, SPEF, GDS and timing arcs differ from the base's. The
+  ``llr_data`` register is fed by new logic, and 15 scan flops are added,
+  so every ``clk`` chain (1 to 7) is two or three flops longer and its
+  order changes. Take the scan chain file of release 1.2 with its netlist.
+- The Liberty views are written again from the ECO layout. Arcs at the
+  ports move by no more than the repair of the ECO moved the port paths;
+  the run record of release 1.2 gives the figures.
+
+The views of releases 1.0 and 1.1 stay in ``build/nnd/handoff/`` and
+``build/nnd_1250/handoff/`` as make rebuilds them, and describe only those
+layouts.
+
 Liberty views
 -------------
 

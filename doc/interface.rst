@@ -212,7 +212,9 @@ on every write. Every register resets with the core reset.
      - ``COMMAND``
      - WO
      - [0] ``SLOT``, [7:4] ``SET`` (weight set), [8] ``FIRST`` (first
-       iteration), [9] ``RELEASE`` (free the slot after the pass). Reads 0.
+       iteration), [9] ``RELEASE`` (free the slot after the pass),
+       [14:10] ``LIMIT`` (output LLR limit of the pass, release 1.2 only;
+       0 for none). Reads 0.
    * - 0x018
      - ``SECTORS``
      - RO
@@ -302,11 +304,35 @@ positions 0 to 4607.
   for k below ``HIDDEN``
 - y[n] = rsat(b2 + sum of w2[k][t] * h_k[n+t] over k and t, s2), where
   h_k[-1] = h_k[4608] = 0
-- llr[n] = sat(y[n] - x_E[n])
+- llr[n] = sat(y[n] - x_E[n]) for a pass with ``LIMIT`` = 0, and
+  llr[n] = min(L, max(-L, sat(y[n] - x_E[n]))) for ``LIMIT`` = L from 1 to 31
 
 rsat(v, s) divides v by 2^s, rounds to the nearest integer with ties away
 from zero, and saturates to [-32, 31]. sat saturates to [-32, 31]. Sums are
-exact. The Python model in ``model/`` is the reference for every bit.
+exact. The Python model in ``model/`` is the reference for every bit, and
+with the patches of ``eco/`` applied it is the reference of release 1.2.
+
+Output limit
+------------
+
+Release 1.2 (levels ``nnd_eco1`` and ``nnd_1250_eco1``) adds ``LIMIT`` in
+``COMMAND[14:10]``, unsigned. In release 1.1 and 1.0 these bits are reserved
+and ignored. With ``LIMIT`` = L from 1 to 31, every LLR of that pass lies in
+[-L, L], so -32 appears only in a pass with ``LIMIT`` = 0, which runs as in
+release 1.1. Every command written so far has zeros in bits 14:10 and
+behaves as before.
+
+- The limit is stored with its command in the queue and taken into the
+  pass when the pass starts (the edge at which ``STATUS`` bit 8 rises).
+- It holds until the pass's last LLR. The next pass starts only after that
+  LLR, so a pass never sees another pass's limit.
+- A command dropped by ``QUEUE_OVERFLOW`` leaves no limit behind. The queued
+  commands keep their own limits.
+- A core reset empties the queue, which drops the queued limits, and
+  clears the pass limit to 0. A pass after the reset runs with the limit
+  of its own command.
+- Latency and rate are unchanged: the limit is applied in the same stage as
+  the saturation of y - x_E.
 
 Passes
 ------
@@ -346,6 +372,10 @@ Collisions
        until that slot is FULL.
    * - ``COMMAND`` write with two entries queued
      - Dropped. ``QUEUE_OVERFLOW`` is set and the write answers SLVERR.
+       Its ``LIMIT`` is dropped with it (release 1.2).
+   * - ``COMMAND`` write while a pass runs with another ``LIMIT``
+     - Queued with its own limit. The running pass keeps its limit to its
+       last LLR (release 1.2).
    * - Sector start while a slot is CAPTURING
      - The partial sector is aborted, its slot becomes FREE,
        ``SECTOR_ABORTED`` is set and the abort count rises. The new sector
@@ -389,8 +419,9 @@ Counting the first rising ``clk`` edge at which ``rst_n`` is low as edge 1:
   none is taken after it
 - the core logic is cleared at edge 7
 
-A core reset clears the slots, the command queue, the extrinsic frames, the
-registers and the pipeline. The weight registers keep their contents, which
+A core reset clears the slots, the command queue (whose queued limits of
+release 1.2 are dropped with their entries), the pass limit, the extrinsic
+frames, the registers and the pipeline. The weight registers keep their contents, which
 no port shows, and are loaded again at the next pass start. SRAM contents survive. A
 pass in flight stops without ``llr_last``, and ``llr_valid`` is low after
 edge 7. After the reset, ``ext_ready`` stays low until software sets

@@ -79,6 +79,43 @@ Bench runs
 Outputs that the specification fixes in every cycle (``llr_valid`` low
 outside passes, ``irq``, the AXI handshakes) are checked in every cycle.
 
+Release 1.2 bench
+-----------------
+
+The ECO levels run the patched copy of the bench (``eco/limit_tb.patch``):
+every run above unchanged, against the patched RTL, and one new run. The
+bench's model takes the pass's ``LIMIT`` from ``COMMAND[14:10]`` and bounds
+each LLR after the plain saturation. The Python model gets the same step
+(``eco/limit_model.patch``), and with it ``gen_vectors.py`` writes every
+committed vector file again byte for byte. ``tests/test_limit_model.py``
+applies the model patch to a copy and checks the bound for every L, -32
+under limits 0 and 31, and that limit 0 leaves the released output.
+
+Sign-off allows at most 12 runs, so ``limit`` is the only new one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - ``limit``
+     - A fixed weight set that reaches -32 and +31. Passes back to back
+       with limits 5 (``FIRST``), 31, 0, 0, 31 and 1 (``FIRST``), with
+       limits 31 and 0 queued together behind the running pass and bits
+       31:15 set on one command. A command with limit 1 dropped by a full
+       queue (SLVERR, ``QUEUE_OVERFLOW``, ``STATUS`` unchanged) before a
+       limit-0 pass. A core reset about 1,000 LLRs into the limit-1 pass
+       with a limit-5 command queued, then a limit-0 pass. Every LLR is
+       compared with the model, none may lie outside its pass's bound,
+       -32 must come out as -31 under limit 31 and appear under limit 0,
+       and each pass's data must tell its own limit from its neighbours',
+       the dropped one's and the cleared one's. Sixteen more passes sweep
+       a command one ``clk`` cycle at a time across a pass start, with
+       limits that no other pass uses, and the run fails unless the sweep
+       reaches both sides of the start.
+
+The run fails on the release 1.1 RTL (``LLR 0 of pass 1 is -32, expected
+-5``) and passes at ``HIDDEN`` 3 and 4 as well.
+
 Own checks
 ----------
 
@@ -114,8 +151,19 @@ tells the survivors apart:
   end at ``--seed 2``) are flushed or overwritten within the minimum reset
   of 8 cycles, before anything reads them.
 
+Sign-off's default mutant draw on the patched RTL is the draw of release
+1.1 and touches none of the limit logic. Draws with ``--seed`` 2, 5, 9, 12
+and 13 (``make mutant-draws``) mutate the queue and pass limits and layer
+two's bounds, and every one of those mutants is caught. The seed 12 mutant
+(``pass_start`` stuck in the queue write) changes only a command written
+in the cycle a pass starts, and it survived until the sweep above used
+limits that no other pass of the run uses.
+
 Not tested
 ----------
+
+- Lost resets of ``pass_limit`` and ``queue_limit``. Both are written
+  before they are read, so no port shows one.
 
 - ``PASSES`` wrapping at 2^32, which no short run reaches.
 - ``llr_data`` and ``s_axi_rdata`` while their valid is low, which the
