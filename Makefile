@@ -146,7 +146,7 @@ check-levels:
 # ends the run.
 CI_STEPS       = model-tests check-levels function xcheck bench-sizes synth place layout-checks equiv-placed equiv-fails \
                  scan early nnd_1250-place nnd_1250-equiv-placed nnd_1250-early \
-                 nnd_eco1-patched-bench nnd_eco1-early nnd_1250_eco1-early
+                 nnd_eco1-patched-bench eco-early
 CI_TIMES       = build/ci_times.txt
 SIGNOFF_OUT    = build/signoff
 
@@ -179,6 +179,18 @@ ci-nnd_eco1-%:
 
 ci-nnd_1250_eco1-%:
 	$(MAKE) --no-print-directory ci-$* LEVEL=nnd_1250_eco1
+
+# The two ECO levels' early checks run side by side, each on its own base
+# layout, once the patched copy is built.
+ci-eco-early: $(PATCHED)/applied
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	$(MAKE) --no-print-directory ci-early LEVEL=nnd_eco1 > $(SIGNOFF_OUT)/ci-eco-early-nnd_eco1.txt 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory ci-early LEVEL=nnd_1250_eco1 > $(SIGNOFF_OUT)/ci-eco-early-nnd_1250_eco1.txt 2>&1 \
+	  || status=1; \
+	wait $$first || status=1; \
+	tail -n 1 $(SIGNOFF_OUT)/ci-early-nnd_eco1.log $(SIGNOFF_OUT)/ci-early-nnd_1250_eco1.log; \
+	exit $$status
 
 ci-patched-bench: $(PATCHED)/applied
 	mkdir -p $(SIGNOFF_OUT)

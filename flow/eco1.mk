@@ -138,3 +138,15 @@ mutant-draws: $(PATCHED)/applied
 	    > $(SIGNOFF_OUT)/mutants_$(LEVEL)_seed$$seed.log 2>&1; \
 	  grep -E "^(PASS|FAIL|ERROR) +mutants" $(SIGNOFF_OUT)/mutants_$(LEVEL)_seed$$seed.log || tail -n 3 $(SIGNOFF_OUT)/mutants_$(LEVEL)_seed$$seed.log; \
 	done
+
+# PICTURE
+# The ECO's new cells (red) and rerouted wires (blue) over the die, for the
+# README.
+ifneq ($(ECO_BASE),)
+.PHONY: eco1-picture
+eco1-picture: doc/images/$(LEVEL)_changes.png
+
+doc/images/$(LEVEL)_changes.png: $(FINAL_GDS) $(REPORTS)/eco1_boxes.tsv flow/eco1_picture.py
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/eco1_picture.py $(FINAL_GDS) $(REPORTS)/eco1_boxes.tsv $@
+endif

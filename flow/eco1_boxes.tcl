@@ -3,14 +3,19 @@ set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 
 # ECO SHAPES
-# The new cells and every wire shape of the nets that the ECO routed, in
-# microns, for the map of sampled DRC windows.
+# The macros, the new cells and every wire shape of the nets that the ECO
+# routed, in microns, for the map of sampled DRC windows and the picture.
 set file [open $::env(OUT_BOXES) w]
 puts $file "kind\tname\tx0\ty0\tx1\ty1"
 proc box_line {kind name box} {
     upvar micron micron
     format "%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" $kind $name [expr {[$box xMin] / $micron}] [expr {[$box yMin] / $micron}] \
         [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        puts $file [box_line macro [$inst getName] [$inst getBBox]]
+    }
 }
 set cells 0
 foreach list_file $::env(CELL_LISTS) {

@@ -51,6 +51,8 @@ def eco_windows(path, width, height, columns, rows):
         fields = line.split("\t")
         if len(fields) != 6:
             sys.exit(f"{path}: unparsed line '{line}'")
+        if fields[0] == "macro":
+            continue
         x0, y0, x1, y1 = (float(value) for value in fields[2:])
         first_column, last_column = int(x0 / (width / columns)), int(x1 / (width / columns))
         first_row, last_row = int(y0 / (height / rows)), int(y1 / (height / rows))
