@@ -159,6 +159,23 @@ two's bounds, and every one of those mutants is caught. The seed 12 mutant
 in the cycle a pass starts, and it survived until the sweep above used
 limits that no other pass of the run uses.
 
+The same draws also leave survivors in the logic of release 1.1, which the
+locked bench does not catch and which were not analyzed one by one:
+
+- seed 2: ``word_end`` with ``phase == 4`` stuck at 1 in the capture, and
+  a lost reset of layer one's ``first``
+- seed 5: ``take_write`` inverted in the AXI slave, and a lost reset in the
+  window
+- seed 9: bit 21 of ``pass_count`` stuck at 0 (no run reaches it),
+  ``take_write`` stuck at 1, ``s_axi_arvalid`` stuck at 1 in the read
+  take, ``x_valid`` stuck at 0 in the datapath's busy, and a constant bit
+  of the extrinsic buffer's reset countdown
+- seed 12: ``read_word[8]`` stuck in a sample read's low enable, a
+  constant of the extrinsic buffer's ``loading``, and the datapath's busy
+  stuck at 0
+- seed 13: bit 1 of a sample read's countdown inverted, and ``|valid``
+  stuck at 0 in layer two's busy
+
 Not tested
 ----------
 

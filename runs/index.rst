@@ -161,12 +161,31 @@ tree and propagated clocks after it. Area is the standard-cell area without fill
      - 0
      - 0
      - 3,754
+   * - 14 ECO 1, ``nnd_eco1``, attempt 3
+     - a88d1f9
+     - sign-off, all but ``record`` (no rows yet)
+     - +21.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3,682
+   * - 14 ECO 1, ``nnd_1250_eco1``, attempt 3
+     - a88d1f9
+     - sign-off without the bench group, all passed but ``goals`` (no bench figures)
+     - +15.4
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,772
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``03_backend_bringup.rst``, ``04_first_signoff.rst``,
 ``05_bench_reset_fix.rst``, ``06_whole_signoff.rst``,
 ``07_signoff_after_bench.rst``, ``08_signoff_new_limits.rst``,
 ``09_closed_layout.rst``, ``10_release.rst``, ``11_grade_endpoints.rst``,
-``12_grade_mapping.rst``, ``13_release_1_1.rst``. ``signoff.csv`` holds the figures of the last
-recorded whole sign-off run of each level (``nnd`` and ``nnd_1250``),
-which sign-off's ``record`` check compares against.
+``12_grade_mapping.rst``, ``13_release_1_1.rst``, ``14_eco1_attempts.rst``.
+``signoff.csv`` holds the figures of the last recorded sign-off of each
+level (``nnd``, ``nnd_1250``, ``nnd_eco1`` and ``nnd_1250_eco1``), which
+sign-off's ``record`` check compares against.
