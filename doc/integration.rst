@@ -199,9 +199,13 @@ layout change inside the block only.
   ``llr_data`` register is fed by new logic, and 15 scan flops are added,
   so every ``clk`` chain (1 to 7) is two or three flops longer and its
   order changes. Take the scan chain file of release 1.2 with its netlist.
-- The Liberty views are written again from the ECO layout. Arcs at the
-  ports move by no more than the repair of the ECO moved the port paths;
-  the run record of release 1.2 gives the figures.
+- The Liberty views are written again from the ECO layout. The port arcs
+  move by a few picoseconds, because repair resized some cells and the
+  clock leaves of the new flops carry more load. At SS, ``clk`` to
+  ``llr_valid`` went from 436.8 to 441.8 ps at 1.1 GHz and from 380.9 to
+  380.7 ps at 1.25 GHz, and the test top's setup slack into ``fe_valid``
+  from 889.9 to 873.9 ps at 1.1 GHz (758.2 ps in both 1.25 GHz views, run
+  15). Time the chip with the views of the release it uses.
 
 The views of releases 1.0 and 1.1 stay in ``build/nnd/handoff/`` and
 ``build/nnd_1250/handoff/`` as make rebuilds them, and describe only those

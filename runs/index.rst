@@ -179,13 +179,41 @@ tree and propagated clocks after it. Area is the standard-cell area without fill
      - 0
      - 0
      - 3,772
+   * - 15 release 1.2, ``nnd`` and ``nnd_1250``
+     - fb6a05a
+     - sign-off, SIGNOFF PASS, figures of run 13
+     - +22.5 / +16.3
+     - 0
+     - +4.3 / +7.5
+     - 0
+     - 0
+     - 3,664 / 3,754
+   * - 15 release 1.2, ``nnd_eco1``
+     - fb6a05a
+     - ECO, sign-off, SIGNOFF PASS, hand-off views
+     - +21.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3,682
+   * - 15 release 1.2, ``nnd_1250_eco1``
+     - fb6a05a
+     - ECO, sign-off, SIGNOFF PASS, hand-off views
+     - +15.4
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,772
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``03_backend_bringup.rst``, ``04_first_signoff.rst``,
 ``05_bench_reset_fix.rst``, ``06_whole_signoff.rst``,
 ``07_signoff_after_bench.rst``, ``08_signoff_new_limits.rst``,
 ``09_closed_layout.rst``, ``10_release.rst``, ``11_grade_endpoints.rst``,
-``12_grade_mapping.rst``, ``13_release_1_1.rst``, ``14_eco1_attempts.rst``.
+``12_grade_mapping.rst``, ``13_release_1_1.rst``, ``14_eco1_attempts.rst``,
+``15_release_1_2.rst``.
 ``signoff.csv`` holds the figures of the last recorded sign-off of each
 level (``nnd``, ``nnd_1250``, ``nnd_eco1`` and ``nnd_1250_eco1``), which
 sign-off's ``record`` check compares against.
