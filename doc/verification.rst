@@ -97,6 +97,8 @@ Sign-off allows at most 12 runs, so ``limit`` is the only new one:
    :header-rows: 1
    :widths: 22 78
 
+   * - Run
+     - What it checks
    * - ``limit``
      - A fixed weight set that reaches -32 and +31. Passes back to back
        with limits 5 (``FIRST``), 31, 0, 0, 31 and 1 (``FIRST``), with

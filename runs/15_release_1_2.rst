@@ -13,7 +13,7 @@ sign-off run and the project's own checks.
     nnd            19 of 19  SIGNOFF PASS nnd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     nnd_1250       19 of 19  SIGNOFF PASS nnd_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     nnd_eco1       16 of 16  SIGNOFF PASS nnd_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    nnd_1250_eco1  16 of 16   SIGNOFF PASS nnd_1250_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    nnd_1250_eco1  16 of 16  SIGNOFF PASS nnd_1250_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The base levels' figures equal run 13's to the last digit that
 ``runs/signoff.csv`` keeps (setup +22.5 and +16.3 ps, hold +4.3 and +7.5 ps,
@@ -55,10 +55,13 @@ ECO levels
      - 24,379
      - 25,168
      -
-   * - ``llr_data`` setup at SS (base in brackets)
+   * - ``llr_data`` setup at SS, ``make limit-endpoints`` (base in brackets)
      - +36.6 ps (+324.2)
      - +57.8 ps (+225.9)
      - 0
+
+The ``llr_data`` figures come from the flow's own timing of the same
+layouts in the main checkout, whose DEFs equal this run's.
 
 Sign-off's ``frozen`` check read each base's ``final.def`` and passed with
 7 of 7 items: ports, pins, pin order, outline, placement (9 and 8 removed
@@ -106,9 +109,10 @@ Sampled DRC on the ECO's windows
 Sign-off's ``drc`` alone ran with seeds 1 to 4 on each ECO layout, each
 with its own ``--out``, beside this run (for ``nnd_1250_eco1`` on the same
 layout built in the main checkout, whose DEF equals this run's). Every
-draw passed with no violation. ``make drc-windows`` maps the clips and the
-ECO's new cells and rerouted wire shapes (``flow/eco1_boxes.tcl``) onto the
-21 by 13 grid:
+draw passed with no violation. ``scripts/drc_windows.py --eco``, as
+``make drc-windows`` calls it but given the folders of both checkouts,
+maps the clips and the ECO's new cells and rerouted wire shapes
+(``flow/eco1_boxes.tcl``) onto the 21 by 13 grid:
 
 ::
 
@@ -120,7 +124,7 @@ ECO's new cells and rerouted wire shapes (``flow/eco1_boxes.tcl``) onto the
     drc_nnd_eco1_seed4/drc: 55 clips, 55 windows, 8 not drawn before
     all: 112 distinct windows of 273
     eco: 119 windows hold the ECO's cells and rerouted wires, 86 of them checked
-eco unchecked (column, row): (0,12) (5,2) (5,3) (5,8) (6,0) (6,3) (7,0) (7,3) (7,8)
+    eco unchecked (column, row): (0,12) (5,2) (5,3) (5,8) (6,0) (6,3) (7,0) (7,3) (7,8)
         (8,3) (9,3) (10,4) (10,5) (11,5) (11,6) (11,7) (11,8) (11,11) (13,8) (14,4)
         (15,4) (15,5) (15,7) (16,4) (16,5) (16,6) (17,5) (18,3) (18,4) (18,7) (19,8)
         (20,3) (20,4)
@@ -132,7 +136,7 @@ eco unchecked (column, row): (0,12) (5,2) (5,3) (5,8) (6,0) (6,3) (7,0) (7,3) (7
     drc_nnd_1250_eco1_seed4/drc: 55 clips, 54 windows, 8 not drawn before
     all: 113 distinct windows of 273
     eco: 110 windows hold the ECO's cells and rerouted wires, 85 of them checked
-eco unchecked (column, row): (5,8) (7,8) (9,3) (10,5) (11,5) (11,6) (11,7) (11,8)
+    eco unchecked (column, row): (5,8) (7,8) (9,3) (10,5) (11,5) (11,6) (11,7) (11,8)
         (13,11) (14,11) (15,4) (15,5) (15,7) (15,11) (16,4) (16,5) (16,7) (16,11) (17,5)
         (17,7) (17,12) (18,3) (18,7) (19,5) (19,6)
 
