@@ -153,4 +153,6 @@ Not checked in this run
   seeded draws of run 14 do.
 
 CI on a clean clone of 7d3eedf passed its 17 steps in 1,250 s while this
-run shared the machine, each at four threads.
+run shared the machine, each at four threads. On a clean clone of e1a5f3e,
+after the release runs, it passed them in 1,103 s with the machine
+otherwise idle.
