@@ -13,7 +13,7 @@ THREADS     ?= 4
 # folder, layout and hand-off views, from the same RTL and scripts. The clock
 # periods are set once, in the configuration's mode vars, and exported here
 # for the constraints, the flow and the testbench.
-LEVELS       = nnd nnd_1250 nnd_eco1 nnd_1250_eco1
+LEVELS       = nnd nnd_1250
 LEVEL       ?= nnd
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 BUILD        = build/$(LEVEL)
@@ -36,10 +36,10 @@ endif
 # An ECO level patches the routed layout of its base level. Its RTL is a
 # copy of rtl/ with the patches of eco/ applied, so that rtl/ and tb/ stay as
 # released and make still rebuilds the base levels as they were.
-ECO_LEVELS   = nnd_eco1 nnd_1250_eco1
-PATCHED      = build/eco1
+ECO_LEVELS   =
+PATCHED      = build/eco2
 ifneq ($(filter $(LEVEL),$(ECO_LEVELS)),)
-ECO_BASE     = $(LEVEL:_eco1=)
+ECO_BASE     = $(LEVEL:_eco2=)
 RTL_FILES   := $(addprefix $(PATCHED)/,$(RTL_FILES))
 endif
 
@@ -90,7 +90,7 @@ include tools/tools.mk
 include flow/stages.mk
 include flow/backend.mk
 include flow/handoff.mk
-include flow/eco1.mk
+include flow/eco.mk
 
 # SYNTHESIS
 .PHONY: all level synth equiv-synth clean levels check-levels FORCE
@@ -98,7 +98,7 @@ include flow/eco1.mk
 all:
 	for level in $(LEVELS); do $(MAKE) --no-print-directory level LEVEL=$$level; done
 
-level: synth $(if $(ECO_BASE),eco1,place) final gds
+level: synth $(if $(ECO_BASE),eco2,place) final gds
 
 synth: $(BUILD)/1_synth.v $(BUILD)/1_synth.sdc
 
@@ -145,8 +145,7 @@ check-levels:
 # Each step is a make of its own, run in this order, and the first failure
 # ends the run.
 CI_STEPS       = model-tests check-levels function xcheck bench-sizes synth place layout-checks equiv-placed equiv-fails \
-                 scan early nnd_1250-place nnd_1250-equiv-placed nnd_1250-early \
-                 nnd_eco1-patched-bench eco-early
+                 scan early nnd_1250-place nnd_1250-equiv-placed nnd_1250-early
 CI_TIMES       = build/ci_times.txt
 SIGNOFF_OUT    = build/signoff
 
@@ -171,26 +170,6 @@ ci:
 # The faster grade is placed, proved and held to its limits too.
 ci-nnd_1250-%:
 	$(MAKE) --no-print-directory ci-$* LEVEL=nnd_1250
-
-# The ECO levels: the lock and the patched copy's bench, and the early check
-# on each ECO's edited placement.
-ci-nnd_eco1-%:
-	$(MAKE) --no-print-directory ci-$* LEVEL=nnd_eco1
-
-ci-nnd_1250_eco1-%:
-	$(MAKE) --no-print-directory ci-$* LEVEL=nnd_1250_eco1
-
-# The two ECO levels' early checks run side by side, each on its own base
-# layout, once the patched copy is built.
-ci-eco-early: $(PATCHED)/applied
-	mkdir -p $(SIGNOFF_OUT)
-	status=0; \
-	$(MAKE) --no-print-directory ci-early LEVEL=nnd_eco1 > $(SIGNOFF_OUT)/ci-eco-early-nnd_eco1.txt 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory ci-early LEVEL=nnd_1250_eco1 > $(SIGNOFF_OUT)/ci-eco-early-nnd_1250_eco1.txt 2>&1 \
-	  || status=1; \
-	wait $$first || status=1; \
-	tail -n 1 $(SIGNOFF_OUT)/ci-early-nnd_eco1.log $(SIGNOFF_OUT)/ci-early-nnd_1250_eco1.log; \
-	exit $$status
 
 ci-patched-bench: $(PATCHED)/applied
 	mkdir -p $(SIGNOFF_OUT)
@@ -245,7 +224,7 @@ ci-early: $(if $(ECO_BASE),$(BUILD)/10_edit.def,$(BUILD)/6_dplace.def)
 # results are known. A step that fails while signoff/pending lists its name
 # counts as open (a row LEVEL:STEP), as does the command's own OPEN verdict.
 SIGNOFF_FROM_CLEAN ?= 1
-SIGNOFF_BUILD    = synth $(if $(ECO_BASE),eco1-edit eco1-route eco1-repair, \
+SIGNOFF_BUILD    = synth $(if $(ECO_BASE),eco2-edit eco2-route eco2-repair, \
                    floorplan scan gplace stitch place cts route $(if $(filter 1,$(ECO)),eco)) final gds handoff
 SIGNOFF_CHECKS   = signoff-command scan-sim xcheck reports check-floorplan check-slices test-backend-checks \
                    $(if $(ECO_BASE),equiv-final)

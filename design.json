@@ -67,7 +67,8 @@
       "+test=collisions",
       "+test=crossing",
       "+test=fifo",
-      "+test=counters"
+      "+test=counters",
+      "+test=limit"
     ]
   },
   "spec": "doc/plan.rst",

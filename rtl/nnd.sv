@@ -261,6 +261,8 @@ module nnd #(
   logic [3:0]  command_set;
   logic        command_first;
   logic        command_release;
+  logic [4:0]  command_limit;
+  logic [4:0]  pass_limit;
   logic        queue_full;
   logic        x_valid;
   logic        x_first;
@@ -299,6 +301,7 @@ module nnd #(
     .command_set       (command_set),
     .command_first     (command_first),
     .command_release   (command_release),
+    .command_limit     (command_limit),
     .queue_full        (queue_full),
     .load_request      (load_request),
     .pass_set          (pass_set),
@@ -319,6 +322,7 @@ module nnd #(
     .llr_last          (pipeline_last),
     .busy              (busy),
     .pipeline_enable   (pipeline_enable),
+    .pass_limit        (pass_limit),
     .slot_state        (slot_state),
     .queue_depth       (queue_depth),
     .queue_valid       (queue_valid),
@@ -361,6 +365,7 @@ module nnd #(
     .b2        (b2),
     .s1        (s1),
     .s2        (s2),
+    .limit     (pass_limit),
     .llr_valid (pipeline_valid),
     .llr_last  (pipeline_last),
     .llr_data  (pipeline_data),
@@ -418,6 +423,7 @@ module nnd #(
     .command_set     (command_set),
     .command_first   (command_first),
     .command_release (command_release),
+    .command_limit   (command_limit),
     .queue_full      (queue_full),
     .access_request  (access_request),
     .access_write    (access_write),

@@ -18,6 +18,7 @@ module nnd_datapath #(
   input  logic [11:0]            b2,
   input  logic [3:0]             s1,
   input  logic [3:0]             s2,
+  input  logic [4:0]             limit,
 
   output logic                   llr_valid,
   output logic                   llr_last,
@@ -91,6 +92,7 @@ module nnd_datapath #(
     .w2           (w2),
     .b2           (b2),
     .s2           (s2),
+    .limit        (limit),
     .llr_valid    (llr_valid),
     .llr_last     (llr_last),
     .llr_data     (llr_data),

@@ -14,6 +14,7 @@ module nnd_layer2 #(
   input  logic [HIDDEN*3*6-1:0]  w2,
   input  logic [11:0]            b2,
   input  logic [3:0]             s2,
+  input  logic [4:0]             limit,
 
   output logic                   llr_valid,
   output logic                   llr_last,
@@ -34,6 +35,10 @@ module nnd_layer2 #(
   logic signed [ROUND_WIDTH-1:0] scaled;
   logic signed [5:0]             y;
   logic signed [6:0]             difference;
+  logic signed [6:0]             upper;
+  logic signed [6:0]             lower;
+  (* keep *) logic               below_lower;  // ECO hook
+  (* keep *) logic               above_upper;  // ECO hook
   logic                          center_valid;
   logic                          center_first;
   logic                          center_last;
@@ -88,13 +93,20 @@ module nnd_layer2 #(
       y <= scaled[5:0];
 
   // OUTPUT
+  // A limit L from 1 to 31 bounds the LLR to [-L, L]; limit 0 leaves the
+  // plain saturation to [-32, 31]. The limit is static for the whole pass.
   assign difference = 7'(y) - 7'($signed(e_output));
+  assign upper = limit == '0 ? 7'sd31 : $signed({2'b00, limit});
+  assign lower = limit == '0 ? -7'sd32 : -$signed({2'b00, limit});
+
+  assign below_lower = difference < lower;
+  assign above_upper = difference > upper;
 
   always_ff @(posedge clk)
-    if (difference < -32)
-      llr_data <= 6'b100000;
-    else if (difference > 31)
-      llr_data <= 6'b011111;
+    if (below_lower)
+      llr_data <= lower[5:0];
+    else if (above_upper)
+      llr_data <= upper[5:0];
     else
       llr_data <= difference[5:0];
 

@@ -28,6 +28,7 @@ module nnd_regs #(
   output logic [3:0]  command_set,
   output logic        command_first,
   output logic        command_release,
+  output logic [4:0]  command_limit,
   input  logic        queue_full,
 
   // WEIGHT STORE
@@ -89,6 +90,19 @@ module nnd_regs #(
   logic [5:0]  irq_enable;
   logic [31:0] register_rdata;
 
+  // Register selects stay named nets, so that a metal-only ECO can tap them.
+  (* keep *) logic id_read;
+  (* keep *) logic ctrl_read;
+  (* keep *) logic status_read;
+  (* keep *) logic cause_read;
+  (* keep *) logic irq_enable_read;
+  (* keep *) logic sectors_read;
+  (* keep *) logic passes_read;
+  (* keep *) logic ctrl_write;
+  (* keep *) logic cause_write;        // CAUSE clear strobe
+  (* keep *) logic irq_enable_write;
+  (* keep *) logic command_write;
+
   // REQUEST
   // Nothing is carried out from the early core reset on, nor while the AXI
   // reset is seen, so a transfer that the slave drops or answers with SLVERR
@@ -102,7 +116,22 @@ module nnd_regs #(
 
   assign register_write = register_done && register_space && req_write;
   assign lane_write = register_write && req_wstrb[0];
-  assign overflow = register_write && index == COMMAND && queue_full;
+
+  // REGISTER SELECTS
+  assign ctrl_write = lane_write && index == CTRL;
+  assign cause_write = lane_write && index == CAUSE;
+  assign irq_enable_write = lane_write && index == IRQ_ENABLE;
+  assign command_write = register_write && index == COMMAND;
+
+  assign id_read = register_space && !req_write && index == ID;
+  assign ctrl_read = register_space && !req_write && index == CTRL;
+  assign status_read = register_space && !req_write && index == STATUS;
+  assign cause_read = register_space && !req_write && index == CAUSE;
+  assign irq_enable_read = register_space && !req_write && index == IRQ_ENABLE;
+  assign sectors_read = register_space && !req_write && index == SECTORS;
+  assign passes_read = register_space && !req_write && index == PASSES;
+
+  assign overflow = command_write && queue_full;
   assign error = (register_done && !register_space) || overflow;
 
   // ACKNOWLEDGE
@@ -130,20 +159,14 @@ module nnd_regs #(
   assign core_reset_view = reset_early || rst;
 
   // READ DATA
-  always_comb begin
-    register_rdata = '0;
-    if (register_space && !req_write)
-      case (index)
-        ID:         register_rdata = {ID_CODE, 4'd0, 4'(HIDDEN)};
-        CTRL:       register_rdata[0] = ext_enable;
-        STATUS:     register_rdata[9:0] = {loading, pass_active, frames_complete, queue_depth, slot_state[1], slot_state[0]};
-        CAUSE:      register_rdata[5:0] = cause;
-        IRQ_ENABLE: register_rdata[5:0] = irq_enable;
-        SECTORS:    register_rdata = {aborted_count, dropped_count};
-        PASSES:     register_rdata = pass_count;
-        default:    ;
-      endcase
-  end
+  assign register_rdata = ({32{id_read}} & {ID_CODE, 4'd0, 4'(HIDDEN)})
+                          | ({32{ctrl_read}} & 32'(ext_enable))
+                          | ({32{status_read}} & 32'({loading, pass_active, frames_complete, queue_depth,
+                                                       slot_state[1], slot_state[0]}))
+                          | ({32{cause_read}} & 32'(cause))
+                          | ({32{irq_enable_read}} & 32'(irq_enable))
+                          | ({32{sectors_read}} & {aborted_count, dropped_count})
+                          | ({32{passes_read}} & pass_count);
 
   // WEIGHT STORE
   assign access_request = pending && weights_space;
@@ -163,31 +186,32 @@ module nnd_regs #(
 
   // COMMAND
   // COMMAND acts on every write, whatever the strobes.
-  assign command_push = register_write && index == COMMAND && !queue_full;
+  assign command_push = command_write && !queue_full;
   assign command_slot = req_wdata[0];
   assign command_set = req_wdata[7:4];
   assign command_first = req_wdata[8];
   assign command_release = req_wdata[9];
+  assign command_limit = req_wdata[14:10];
 
   // CONTROL
   always_ff @(posedge clk) begin
     if (rst)
       ext_enable <= 1'b0;
-    else if (lane_write && index == CTRL)
+    else if (ctrl_write)
       ext_enable <= req_wdata[0];
   end
 
   always_ff @(posedge clk) begin
     if (rst)
       irq_enable <= '0;
-    else if (lane_write && index == IRQ_ENABLE)
+    else if (irq_enable_write)
       irq_enable <= req_wdata[5:0];
   end
 
   // CAUSE
   // A new event wins over a clear in the same cycle.
   assign cause_set = {conflict, overflow, sector_aborted, sector_dropped, sector_full, pass_done};
-  assign cause_clear = lane_write && index == CAUSE ? req_wdata[5:0] : '0;
+  assign cause_clear = cause_write ? req_wdata[5:0] : '0;
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -15,6 +15,7 @@ module nnd_sequencer (
   input  logic [3:0]  command_set,
   input  logic        command_first,
   input  logic        command_release,
+  input  logic [4:0]  command_limit,
   output logic        queue_full,
 
   // WEIGHT LOAD
@@ -41,6 +42,7 @@ module nnd_sequencer (
   input  logic        llr_last,
   input  logic        busy,
   output logic        pipeline_enable,
+  output logic [4:0]  pass_limit,
 
   // STATUS
   output logic [1:0]  slot_state [2],
@@ -71,6 +73,7 @@ module nnd_sequencer (
   logic        queue_slot [2];
   logic        queue_first [2];
   logic        queue_release [2];
+  logic [4:0]  queue_limit [2];
   logic        head_ready;
   logic        pass_start;
   logic        pass_end;
@@ -146,12 +149,14 @@ module nnd_sequencer (
       queue_set[0] <= queue_set[1];
       queue_first[0] <= queue_first[1];
       queue_release[0] <= queue_release[1];
+      queue_limit[0] <= queue_limit[1];
     end
     if (command_push) begin
       queue_slot[queue_depth[0] && !pass_start] <= command_slot;
       queue_set[queue_depth[0] && !pass_start] <= command_set;
       queue_first[queue_depth[0] && !pass_start] <= command_first;
       queue_release[queue_depth[0] && !pass_start] <= command_release;
+      queue_limit[queue_depth[0] && !pass_start] <= command_limit;
     end
   end
 
@@ -173,6 +178,7 @@ module nnd_sequencer (
       pass_set <= '0;
       pass_first <= 1'b0;
       pass_release <= 1'b0;
+      pass_limit <= '0;
     end else begin
       if (pass_start) begin
         pass_active <= 1'b1;
@@ -182,6 +188,7 @@ module nnd_sequencer (
         pass_set <= queue_set[0];
         pass_first <= queue_first[0];
         pass_release <= queue_release[0];
+        pass_limit <= queue_limit[0];
       end else begin
         if (pass_end)
           pass_active <= 1'b0;

@@ -7,7 +7,7 @@ Each folder holds the window*.gds clips of one drc run. A clip keeps the
 shapes around its window, so its window is the grid cell under the median
 centre of its layers' extents, leaving out layers that run across the die.
 With --eco, the windows that hold an ECO's cells and wires (the boxes file
-of flow/eco1_boxes.tcl) are counted, and those that no run checked listed.
+of flow/eco_boxes.tcl) are counted, and those that no run checked listed.
 """
 
 import glob

@@ -11,6 +11,7 @@ package nnd_tb_model;
   byte model_b [POSITIONS];
   byte model_e [POSITIONS];
   byte model_llr [POSITIONS];
+  byte model_plain [POSITIONS];   // sat6(y - E) before the pass limit
   int  model_hidden_value [5][POSITIONS];
 
   function automatic int field_signed(weight_set_t set, int low, int width);
@@ -37,6 +38,17 @@ package nnd_tb_model;
     return value;
   endfunction
 
+  // COMMAND LIMIT of the pass: 0 leaves the value as it is.
+  function automatic int bound(int value, int limit);
+    if (limit == 0)
+      return value;
+    if (value > limit)
+      return limit;
+    if (value < -limit)
+      return -limit;
+    return value;
+  endfunction
+
   // Division by 2^shift, nearest, halves away from zero, then saturation.
   function automatic int round_shift(int value, int shift);
     int magnitude = (value < 0) ? -value : value;
@@ -57,7 +69,7 @@ package nnd_tb_model;
     endcase
   endfunction
 
-  function automatic void detect(weight_set_t set, int hidden, bit first);
+  function automatic void detect(weight_set_t set, int hidden, bit first, int limit = 0);
     int w1 [5][3][7];
     int w2 [5][3];
     int b1 [5];
@@ -98,7 +110,8 @@ package nnd_tb_model;
         for (int t = 0; t < 3; t++)
           if (n + t - 1 >= 0 && n + t - 1 < POSITIONS)
             total += w2[k][t] * model_hidden_value[k][n + t - 1];
-      model_llr[n] = byte'(saturate(round_shift(total, s2) - int'(model_e[n])));
+      model_plain[n] = byte'(saturate(round_shift(total, s2) - int'(model_e[n])));
+      model_llr[n] = byte'(bound(int'(model_plain[n]), limit));
     end
   endfunction
 

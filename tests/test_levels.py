@@ -7,8 +7,7 @@ import sys
 import pytest
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
-LEVELS = ["nnd", "nnd_1250", "nnd_eco1", "nnd_1250_eco1"]
-ECO_LEVELS = ["nnd_eco1", "nnd_1250_eco1"]
+LEVELS = ["nnd", "nnd_1250"]
 
 
 def level_script(*arguments, cwd=ROOT):
@@ -17,7 +16,7 @@ def level_script(*arguments, cwd=ROOT):
 
 
 def project_copy(tmp_path):
-    for folder in ("signoff", "designs", "eco"):
+    for folder in ("signoff", "designs"):
         shutil.copytree(os.path.join(ROOT, folder), tmp_path / folder)
     shutil.copy(os.path.join(ROOT, "design.json"), tmp_path / "design.json")
     return tmp_path
@@ -45,26 +44,7 @@ def test_grade_periods():
     assert periods["nnd_1250"]["PERIOD_NS"] == "0.8"
 
 
-@pytest.mark.parametrize("level", ECO_LEVELS)
-def test_eco_design_is_patched_copy(level):
-    design = json.load(open(os.path.join(ROOT, "designs", f"{level}.json")))
-    base = json.load(open(os.path.join(ROOT, "design.json")))
-    assert design["files"] == [f"build/eco1/{path}" for path in base["files"]]
-    assert all(path.startswith(("build/eco1/tb/", "models/")) for path in design["bench"]["files"])
-    assert design["model"] == "build/eco1/model/nnd_model.py"
-    assert design["bench"]["plusargs"][:len(base["bench"]["plusargs"])] == base["bench"]["plusargs"]
-    assert len(design["bench"]["plusargs"]) > len(base["bench"]["plusargs"])
-
-
 # BAD INPUTS
-
-def test_eco_level_without_runs_fails(tmp_path):
-    project = project_copy(tmp_path)
-    (project / "eco" / "bench_runs.txt").write_text("# no runs\n")
-    result = level_script("design", "signoff/nnd_eco1.toml", str(project / "out.json"), cwd=project)
-    assert result.returncode != 0
-    assert "no bench runs" in result.stderr
-
 
 def test_drifted_design_fails(tmp_path):
     project = project_copy(tmp_path)

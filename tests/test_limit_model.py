@@ -1,13 +1,10 @@
 import importlib.util
 import os
 import random
-import shutil
-import subprocess
 
 import pytest
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
-MODEL_PATCH = os.path.join(ROOT, "eco", "limit_model.patch")
 
 
 def load_module(path, name):
@@ -18,19 +15,8 @@ def load_module(path, name):
 
 
 @pytest.fixture(scope="module")
-def released():
-    return load_module(os.path.join(ROOT, "model", "nnd_model.py"), "nnd_model_released")
-
-
-@pytest.fixture(scope="module")
-def patched(tmp_path_factory):
-    copy = tmp_path_factory.mktemp("patched")
-    shutil.copytree(os.path.join(ROOT, "model"), copy / "model")
-    with open(MODEL_PATCH) as patch:
-        result = subprocess.run(["patch", "--no-backup-if-mismatch", "-s", "-p1", "-d", str(copy)],
-                                stdin=patch, capture_output=True, text=True)
-    assert result.returncode == 0, result.stdout + result.stderr
-    return load_module(copy / "model" / "nnd_model.py", "nnd_model_limit")
+def detector():
+    return load_module(os.path.join(ROOT, "model", "nnd_model.py"), "nnd_model")
 
 
 def bias_set(model, b2):
@@ -79,13 +65,13 @@ def random_pass(seed):
     (-2, 1, -1),
     (0, 1, 0),
 ])
-def test_bound(patched, value, limit, expected):
-    assert patched.bound(value, limit) == expected
+def test_bound(detector, value, limit, expected):
+    assert detector.bound(value, limit) == expected
 
 
 @pytest.mark.parametrize("limit", range(1, 32))
-def test_bound_on_both_sides(patched, limit):
-    results = {value: patched.bound(value, limit) for value in range(-32, 32)}
+def test_bound_on_both_sides(detector, limit):
+    results = {value: detector.bound(value, limit) for value in range(-32, 32)}
     assert results[limit] == limit
     assert results[-limit] == -limit
     assert results[31] == limit
@@ -95,14 +81,14 @@ def test_bound_on_both_sides(patched, limit):
     assert all(results[value] == -limit for value in range(-32, -limit + 1))
 
 
-def test_no_limit_keeps_every_value(patched):
-    assert [patched.bound(value, 0) for value in range(-32, 32)] == list(range(-32, 32))
+def test_no_limit_keeps_every_value(detector):
+    assert [detector.bound(value, 0) for value in range(-32, 32)] == list(range(-32, 32))
 
 
 @pytest.mark.parametrize("limit", [-1, 32, 63])
-def test_limit_outside_field_refused(patched, limit):
+def test_limit_outside_field_refused(detector, limit):
     with pytest.raises(ValueError):
-        patched.bound(0, limit)
+        detector.bound(0, limit)
 
 
 # LIMIT IN A PASS
@@ -118,9 +104,9 @@ def test_limit_outside_field_refused(patched, limit):
     (3, 5, 3),
     (-5, 5, -5),
 ])
-def test_first_iteration_pass(patched, b2, limit, expected):
+def test_first_iteration_pass(detector, b2, limit, expected):
     zeros = [0] * 4608
-    llr = patched.detect(zeros, zeros, zeros, bias_set(patched, b2), 3, first=True, limit=limit)
+    llr = detector.detect(zeros, zeros, zeros, bias_set(detector, b2), 3, first=True, limit=limit)
     assert llr == [expected] * 4608
 
 
@@ -133,25 +119,24 @@ def test_first_iteration_pass(patched, b2, limit, expected):
     (0, 31, 31, -31),
     (0, 31, 0, -31),
 ])
-def test_pass_with_extrinsic(patched, b2, extrinsic, limit, expected):
+def test_pass_with_extrinsic(detector, b2, extrinsic, limit, expected):
     zeros = [0] * 4608
-    llr = patched.detect(zeros, zeros, [extrinsic] * 4608, bias_set(patched, b2), 3, limit=limit)
+    llr = detector.detect(zeros, zeros, [extrinsic] * 4608, bias_set(detector, b2), 3, limit=limit)
     assert llr == [expected] * 4608
 
 
 @pytest.mark.parametrize("limit", [1, 5, 31])
-def test_pass_bounds_every_position(patched, limit):
+def test_pass_bounds_every_position(detector, limit):
     samples_a, samples_b, extrinsic = random_pass(limit)
-    trace = patched.detect_trace(samples_a, samples_b, extrinsic, sample_set(patched), 3, limit=limit)
+    trace = detector.detect_trace(samples_a, samples_b, extrinsic, sample_set(detector), 3, limit=limit)
     assert min(trace["plain"]) == -32 and max(trace["plain"]) == 31
     assert trace["llr"] == [min(limit, max(-limit, value)) for value in trace["plain"]]
 
 
-def test_no_limit_matches_release(patched, released):
+def test_no_limit_is_plain_saturation(detector):
     samples_a, samples_b, extrinsic = random_pass(0)
     for first in (False, True):
-        expected = released.detect(samples_a, samples_b, extrinsic, sample_set(released), 3, first=first)
+        expected = detector.detect(samples_a, samples_b, extrinsic, sample_set(detector), 3, first=first)
         assert -32 in expected
-        assert patched.detect(samples_a, samples_b, extrinsic, sample_set(patched), 3, first=first) == expected
-        assert patched.detect(samples_a, samples_b, extrinsic, sample_set(patched), 3, first=first,
-                              limit=0) == expected
+        assert detector.detect(samples_a, samples_b, extrinsic, sample_set(detector), 3, first=first,
+                               limit=0) == expected

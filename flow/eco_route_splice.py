@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Splice the routed nets of the patch into the unrouted DEF.
 
-  eco1_splice.py UNROUTED.def ROUTED.def NETS.txt OUT.def
+  eco_route_splice.py UNROUTED.def ROUTED.def NETS.txt OUT.def
 """
 
 import re

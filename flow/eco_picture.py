@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Picture of an ECO: macros, new cells and rerouted wires over the die.
 
-  eco1_picture.py FINAL.gds BOXES.tsv OUT.png
+  eco_picture.py FINAL.gds BOXES.tsv OUT.png
 """
 
 import sys
@@ -54,7 +54,7 @@ def main(argv):
     view.max_hier()
     view.zoom_box(top.dbbox())
     view.save_image(argv[3], 600, 380)
-    print(f"eco1 picture: {counts['cell']} cells, {counts['wire']} wire shapes, {counts['macro']} macros")
+    print(f"eco picture: {counts['cell']} cells, {counts['wire']} wire shapes, {counts['macro']} macros")
 
 
 if __name__ == "__main__":
