@@ -201,20 +201,22 @@ on every write. Every register resets with the core reset.
      - RW1C
      - [0] ``PASS_DONE``, [1] ``SECTOR_FULL``, [2] ``SECTOR_DROPPED``,
        [3] ``SECTOR_ABORTED``, [4] ``QUEUE_OVERFLOW``,
-       [5] ``WEIGHT_CONFLICT``. Writing 1 clears a bit. A bit that is set
-       and cleared in the same cycle stays set.
+       [5] ``WEIGHT_CONFLICT``, [6] ``LLR_CLIPPED`` (ECO 2 levels only).
+       Writing 1 clears a bit. A bit that is set and cleared in the same
+       cycle stays set.
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
-     - [5:0] as ``CAUSE``; ``irq`` is high while ``CAUSE & IRQ_ENABLE`` is
-       not zero, and follows a change of either within 4 ``clk`` cycles
+     - [5:0] as ``CAUSE``, and [6] on the ECO 2 levels; ``irq`` is high
+       while ``CAUSE & IRQ_ENABLE`` is not zero, and follows a change of
+       either within 4 ``clk`` cycles
    * - 0x014
      - ``COMMAND``
      - WO
      - [0] ``SLOT``, [7:4] ``SET`` (weight set), [8] ``FIRST`` (first
        iteration), [9] ``RELEASE`` (free the slot after the pass),
-       [14:10] ``LIMIT`` (output LLR limit of the pass, release 1.2 only;
-       0 for none). Reads 0.
+       [14:10] ``LIMIT`` (output LLR limit of the pass, 0 for none).
+       Reads 0.
    * - 0x018
      - ``SECTORS``
      - RO
@@ -254,6 +256,9 @@ read-only registers are ignored with OKAY.
    * - ``WEIGHT_CONFLICT``
      - a write to ``WEIGHTS`` completes in the store while its set is named
        by a queued command or by the pass that is loading its weights
+   * - ``LLR_CLIPPED``
+     - a pass emits ``llr_last`` after bounding at least one of its LLRs
+       (ECO 2 levels only, see "Clipped LLRs")
 
 Weight sets
 -----------
@@ -310,17 +315,18 @@ positions 0 to 4607.
 rsat(v, s) divides v by 2^s, rounds to the nearest integer with ties away
 from zero, and saturates to [-32, 31]. sat saturates to [-32, 31]. Sums are
 exact. The Python model in ``model/`` is the reference for every bit, and
-with the patches of ``eco/`` applied it is the reference of release 1.2.
+with the patches of ``eco/`` applied it is the reference of the ECO 2
+levels.
 
 Output limit
 ------------
 
-Release 1.2 (levels ``nnd_eco1`` and ``nnd_1250_eco1``) adds ``LIMIT`` in
-``COMMAND[14:10]``, unsigned. In release 1.1 and 1.0 these bits are reserved
-and ignored. With ``LIMIT`` = L from 1 to 31, every LLR of that pass lies in
-[-L, L], so -32 appears only in a pass with ``LIMIT`` = 0, which runs as in
-release 1.1. Every command written so far has zeros in bits 14:10 and
-behaves as before.
+``LIMIT`` in ``COMMAND[14:10]`` is unsigned. It came as ECO 1 in release
+1.2 and is part of the RTL from release 1.3 on. In release 1.1 and 1.0
+these bits are reserved and ignored. With ``LIMIT`` = L from 1 to 31, every
+LLR of that pass lies in [-L, L], so -32 appears only in a pass with
+``LIMIT`` = 0, which runs as in release 1.1. A command with zeros in bits
+14:10 behaves as in release 1.1.
 
 - The limit is stored with its command in the queue and taken into the
   pass when the pass starts (the edge at which ``STATUS`` bit 8 rises).
@@ -333,6 +339,36 @@ behaves as before.
   of its own command.
 - Latency and rate are unchanged: the limit is applied in the same stage as
   the saturation of y - x_E.
+
+Clipped LLRs
+------------
+
+The ECO 2 levels (``nnd_eco2`` and ``nnd_1250_eco2``) add ``CAUSE[6]``
+``LLR_CLIPPED`` and ``IRQ_ENABLE[6]``, so that software can tune ``LIMIT``
+and the shifts. Both bits are reserved in the base levels of release 1.3
+and in every earlier release.
+
+An LLR that the block emits (``llr_valid`` high) is bounded when y - x_E
+lies outside [-32, 31] with ``LIMIT`` = 0, or outside [-L, L] with
+``LIMIT`` = L. Bounding is judged before the value is cut, so an LLR that
+equals a bound exactly is bounded only if y - x_E was beyond it.
+
+- A per-pass flag is set by each bounded LLR of a pass, the last one
+  included. It is clear at every pass's first LLR, because it is cleared
+  at the last LLR of each pass and by a core reset.
+- The flag is copied into ``CAUSE[6]`` on the edge at which that pass sets
+  ``PASS_DONE``. The bit therefore belongs to the pass that set
+  ``PASS_DONE``, and never to the next pass, whose first LLRs come about 20
+  cycles later, long before an interrupt handler reads ``CAUSE``.
+- A pass with no bounded LLR leaves ``CAUSE[6]`` as it was.
+- ``CAUSE[6]`` is write-one-to-clear like the other bits. A clear in the
+  cycle in which a pass end sets it leaves it set.
+- A core reset clears the flag, ``CAUSE[6]`` and ``IRQ_ENABLE[6]``. A pass
+  cut short by the reset sets nothing.
+- ``CAUSE[6]`` is a new readable bit. Reads of ``CAUSE`` and
+  ``IRQ_ENABLE`` return it, so software that compares these registers
+  with a value of release 1.3 sees a change. Only ``irq`` behaves as in
+  release 1.3 while ``IRQ_ENABLE[6]`` is 0.
 
 Passes
 ------
@@ -372,10 +408,10 @@ Collisions
        until that slot is FULL.
    * - ``COMMAND`` write with two entries queued
      - Dropped. ``QUEUE_OVERFLOW`` is set and the write answers SLVERR.
-       Its ``LIMIT`` is dropped with it (release 1.2).
+       Its ``LIMIT`` is dropped with it.
    * - ``COMMAND`` write while a pass runs with another ``LIMIT``
      - Queued with its own limit. The running pass keeps its limit to its
-       last LLR (release 1.2).
+       last LLR.
    * - Sector start while a slot is CAPTURING
      - The partial sector is aborted, its slot becomes FREE,
        ``SECTOR_ABORTED`` is set and the abort count rises. The new sector
@@ -419,8 +455,8 @@ Counting the first rising ``clk`` edge at which ``rst_n`` is low as edge 1:
   none is taken after it
 - the core logic is cleared at edge 7
 
-A core reset clears the slots, the command queue (whose queued limits of
-release 1.2 are dropped with their entries), the pass limit, the extrinsic
+A core reset clears the slots, the command queue (whose queued limits
+are dropped with their entries), the pass limit, the extrinsic
 frames, the registers and the pipeline. The weight registers keep their contents, which
 no port shows, and are loaded again at the next pass start. SRAM contents survive. A
 pass in flight stops without ``llr_last``, and ``llr_valid`` is low after
