@@ -36,7 +36,7 @@ endif
 # An ECO level patches the routed layout of its base level. Its RTL is a
 # copy of rtl/ with the patches of eco/ applied, so that rtl/ and tb/ stay as
 # released and make still rebuilds the base levels as they were.
-ECO_LEVELS   =
+ECO_LEVELS   = nnd_eco2 nnd_1250_eco2
 PATCHED      = build/eco2
 ifneq ($(filter $(LEVEL),$(ECO_LEVELS)),)
 ECO_BASE     = $(LEVEL:_eco2=)

@@ -7,7 +7,7 @@
 
 A level whose configuration sets [vars] patched (a functional ECO) takes its
 RTL, testbench and model from that patched copy, and its bench runs the
-design's runs followed by those listed in [vars] bench_runs, one per line.
+design's runs followed by any listed in [vars] bench_runs, one per line.
 """
 
 import json
@@ -68,13 +68,12 @@ def level_design(config_path):
         bench["files"] = [patched_path(path, patched) for path in bench["files"]]
         design["model"] = patched_path(design["model"], patched)
         runs_path = settings.get("bench_runs")
-        if not runs_path:
-            sys.exit(f"{config_path}: a patched level needs [vars] bench_runs")
-        with open(runs_path) as handle:
-            runs = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
-        if not runs:
-            sys.exit(f"{runs_path}: no bench runs")
-        bench["plusargs"] = bench["plusargs"] + runs
+        if runs_path:
+            with open(runs_path) as handle:
+                runs = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+            if not runs:
+                sys.exit(f"{runs_path}: no bench runs")
+            bench["plusargs"] = bench["plusargs"] + runs
     return design
 
 
