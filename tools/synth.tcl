@@ -21,7 +21,13 @@ set_reset_inputs {rst_n axi_rst_n}
 # pairs them by name and cannot follow merged or inverted registers.
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity -no_loops
+set design_rules {-same_polarity -no_loops}
+
+# The ECO hooks' keep attributes are dropped only to measure what they cost.
+if {[info exists ::env(IGNORE_KEEPS)] && $::env(IGNORE_KEEPS)} {
+  lappend design_rules -ignore_keeps
+}
+set_design_rules {*}$design_rules
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
