@@ -217,16 +217,21 @@ ci-early: $(if $(ECO_BASE),$(BUILD)/10_edit.def,$(BUILD)/6_dplace.def)
 	! grep -Eq '"status": "(fail|error)"' $(SIGNOFF_OUT)/ci-early-$(LEVEL)/report.json
 
 # SIGN-OFF
-# Each level is built again from an empty build folder up to the hand-off
-# views, then judged by the sign-off command and the project's own scripts.
-# Each step is a make of its own. After a failed build step the steps that
-# need the layout are skipped, and every other step still runs, so that all
+# Each level is built again from an empty build folder up to its GDS, then
+# judged by the sign-off command and the project's own scripts. Each step is a
+# make of its own. The sign-off command runs in the background while the
+# hand-off views are written and the own checks run, since none of them
+# reads the other's results. After a failed build step the steps that need
+# the layout are skipped, and every other step still runs, so that all
 # results are known. A step that fails while signoff/pending lists its name
 # counts as open (a row LEVEL:STEP), as does the command's own OPEN verdict.
+# The command runs with --release unless SIGNOFF_RELEASE is 0, so its PASS
+# is also the release verdict.
 SIGNOFF_FROM_CLEAN ?= 1
+SIGNOFF_RELEASE  ?= 1
 SIGNOFF_BUILD    = synth $(if $(ECO_BASE),eco2-edit eco2-route eco2-repair, \
-                   floorplan scan gplace stitch place cts route $(if $(filter 1,$(ECO)),eco)) final gds handoff
-SIGNOFF_CHECKS   = signoff-command scan-sim xcheck reports check-floorplan check-slices test-backend-checks \
+                   floorplan scan gplace stitch place cts route $(if $(filter 1,$(ECO)),eco)) final gds
+SIGNOFF_CHECKS   = signoff-command handoff scan-sim xcheck reports check-floorplan check-slices test-backend-checks \
                    $(if $(ECO_BASE),equiv-final)
 SIGNOFF_RTL_ONLY = xcheck
 SIGNOFF_STEPS    = $(SIGNOFF_OUT)/make_signoff_$(LEVEL)
@@ -237,7 +242,7 @@ SIGNOFF_PENDING  = signoff/pending
 
 signoff-command:
 	mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(LEVEL)
+	signoff run $(SIGNOFF_CONFIG) $(if $(filter 1,$(SIGNOFF_RELEASE)),--release) -j $(THREADS) --out $(SIGNOFF_OUT)/$(LEVEL)
 
 # Every level is signed off in turn, and each one's table is kept.
 signoff:
@@ -256,29 +261,16 @@ signoff:
 
 signoff-level:
 	@mkdir -p $(SIGNOFF_STEPS); \
-	rm -f $(SIGNOFF_STEPS)/*.log; \
+	rm -f $(SIGNOFF_STEPS)/*.log $(SIGNOFF_STEPS)/*.status; \
 	printf "%-18s %-8s %8s\n" step result seconds > $(SIGNOFF_TABLE); \
 	built=1; \
 	passed=0; \
 	open=0; \
 	failed=0; \
 	skipped=0; \
-	for step in $(if $(filter 1,$(SIGNOFF_FROM_CLEAN)),clean) $(SIGNOFF_BUILD) $(SIGNOFF_CHECKS); do \
-	  log=$(SIGNOFF_STEPS)/$$step.log; \
-	  start=$$(date +%s); \
-	  case $$step in \
-	    scan-sim) args="SCAN_NETLIST=$(HANDOFF_NETLIST)" ;; \
-	    check-floorplan | check-slices) args="CHECK_DEF=$(FINAL_DEF)" ;; \
-	    *) args="" ;; \
-	  esac; \
-	  case " $(SIGNOFF_RTL_ONLY) " in *" $$step "*) needs_layout=0 ;; *) needs_layout=1 ;; esac; \
-	  if [ $$built -eq 0 ] && [ $$needs_layout -eq 1 ]; then \
-	    result=skipped; \
-	  elif $(MAKE) --no-print-directory $$step $$args > $$log 2>&1; then \
-	    result=passed; \
-	  else \
-	    result=failed; \
-	  fi; \
+	command_pid=""; \
+	record() { \
+	  step=$$1; result=$$2; start=$$3; log=$(SIGNOFF_STEPS)/$$step.log; \
 	  if [ $$step = signoff-command ] && [ $$result != skipped ]; then \
 	    case "$$(grep "^SIGNOFF " $$log | tail -n 1)" in \
 	      "SIGNOFF PASS"*) result=passed ;; \
@@ -297,7 +289,32 @@ signoff-level:
 	  esac; \
 	  [ $$result = passed ] || [ $$result = skipped ] || tail -n 5 $$log; \
 	  printf "%-18s %-8s %8s\n" $$step $$result $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_TABLE); \
+	}; \
+	for step in $(if $(filter 1,$(SIGNOFF_FROM_CLEAN)),clean) $(SIGNOFF_BUILD) $(SIGNOFF_CHECKS); do \
+	  log=$(SIGNOFF_STEPS)/$$step.log; \
+	  start=$$(date +%s); \
+	  case $$step in \
+	    scan-sim) args="SCAN_NETLIST=$(HANDOFF_NETLIST)" ;; \
+	    check-floorplan | check-slices) args="CHECK_DEF=$(FINAL_DEF)" ;; \
+	    *) args="" ;; \
+	  esac; \
+	  case " $(SIGNOFF_RTL_ONLY) " in *" $$step "*) needs_layout=0 ;; *) needs_layout=1 ;; esac; \
+	  if [ $$built -eq 0 ] && [ $$needs_layout -eq 1 ]; then \
+	    record $$step skipped $$start; \
+	  elif [ $$step = signoff-command ]; then \
+	    command_start=$$start; \
+	    { if $(MAKE) --no-print-directory $$step > $$log 2>&1; then echo 0; else echo 1; fi > $(SIGNOFF_STEPS)/$$step.status; } & \
+	    command_pid=$$!; \
+	  elif $(MAKE) --no-print-directory $$step $$args > $$log 2>&1; then \
+	    record $$step passed $$start; \
+	  else \
+	    record $$step failed $$start; \
+	  fi; \
 	done; \
+	if [ -n "$$command_pid" ]; then \
+	  wait $$command_pid || true; \
+	  record signoff-command $$([ "$$(cat $(SIGNOFF_STEPS)/signoff-command.status)" = 0 ] && echo passed || echo failed) $$command_start; \
+	fi; \
 	echo; \
 	cat $(SIGNOFF_TABLE); \
 	echo "signoff: $$passed passed, $$open open, $$failed failed, $$skipped skipped" | tee -a $(SIGNOFF_TABLE); \
