@@ -445,24 +445,14 @@ have the latency of the Pipeline and latency section: the first LLR 15
 cycles after the first buffer read (12.0 ns at 800 ps), 4,608 cycles a
 pass, and 37,015 cycles for eight passes (0.996 LLR a cycle).
 
-ECO 1: output LLR limit
------------------------
+Output limit
+------------
 
-Release 1.2 adds the output limit of the interface specification
-(``COMMAND[14:10]``, section Output limit) to both released grades as a
-functional ECO on each grade's routed layout. The base layouts have no
-spare cells, so new cells go into free sites with every start cell locked.
-The levels are ``nnd_eco1`` on ``nnd`` and ``nnd_1250_eco1`` on
-``nnd_1250``, each with its grade's limits and periods.
-
-rtl/ and tb/ stay as released. The RTL, testbench and model changes are
-patches in ``eco/`` that make applies to a copy in ``build/eco1``, so make
-still rebuilds releases 1.1 and 1.0 as they were. The ECO levels take their
-RTL, bench and model from that copy (``[vars] patched`` in their
-configurations).
-
-Added logic
-~~~~~~~~~~~
+The output limit of the interface specification (``COMMAND[14:10]``,
+section Output limit) came to release 1.2 as ECO 1, an all-layer change of
+both routed grades, and is base RTL from release 1.3 on. The plan of
+release 1.2 (commit ``fb6a05a``) describes that ECO, its frozen items and
+its goals.
 
 - ``nnd_regs`` passes ``req_wdata[14:10]`` as ``command_limit``, with the
   other command fields. No register is added there.
@@ -471,107 +461,63 @@ Added logic
   the core reset) at pass start, beside ``pass_set``.
 - Layer two bounds ``y - E`` by ``upper`` and ``lower``, which are 31 and
   -32 with ``pass_limit`` = 0 and L and -L otherwise, in the stage of the
-  present saturation. ``llr_data`` stays the last register, so latency
-  (15 cycles to the first LLR) and rate (4,608 cycles a pass) do not
-  change.
+  saturation. ``llr_data`` stays the last register, so latency (15 cycles
+  to the first LLR) and rate (4,608 cycles a pass) do not change.
 
 The sign bit of ``llr_data`` keeps its function, since a bound never turns
-a value's sign. Synthesis of the patched copy with the base's script and
-settings gives 15 new registers and changes the next state of
-``llr_data[4:0]``. Their cones in the patched netlist are 138 gates at
-909 ps and 140 at 800 ps, so the patch is 153 and 155 cells.
+a value's sign. On the release 1.1 layouts the ``llr_data`` endpoints had
++324.2 ps (909 ps) and +225.9 ps (800 ps) of setup slack at SS, and the
+queue and pass registers at least +96.4 ps, so the bounds need no register
+of their own.
 
-Frozen items
-~~~~~~~~~~~~
+ECO hooks
+---------
 
-Ports, pins, pin order, the outline, the placement of every start cell and
-the clock tree stay as released. Sign-off's ``frozen`` check compares each
-ECO layout with its base's ``final.def``. The only exceptions are:
+A metal-only ECO can only use what the base netlist already has. The base
+therefore keeps, as nets that synthesis may not absorb (``keep``), the
+signals that a late change in the output stage or the register file would
+tap:
 
-- the gates that feed only the old saturation of ``llr_data`` and are
-  removed with it (9 at 909 ps, 8 at 800 ps), under placement
-- the 15 new scan flops, which join existing clock leaves, under the clock
-  tree
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
 
-Fill is removed for the edit and placed again, and sign-off does not count
-it as a start cell.
+   * - Net
+     - Function
+   * - ``u_datapath.u_layer2.below_lower``
+     - y - E below the lower bound (the saturation's first decision)
+   * - ``u_datapath.u_layer2.above_upper``
+     - y - E above the upper bound
+   * - ``u_regs.{id,ctrl,status,cause,irq_enable,sectors,passes}_read``
+     - read select of each readable register
+   * - ``u_regs.{ctrl,cause,irq_enable,command}_write``
+     - write select of each writable register; ``cause_write`` is the
+       ``CAUSE`` clear strobe
 
-ECO steps
-~~~~~~~~~
-
-#. Synthesis of the patched copy through the project's synthesis script,
-   with the base's settings and the level's period. Register names match
-   the base's.
-#. The base and patched netlists are simulated on the same 256 random
-   values of every register output and input port. Registers whose next
-   state differs, and new ones, are changed, and the edit list holds their
-   fan-in cones down to registers, macros, clock gates and ports.
-#. On the base's ``final.odb``: fill is removed, the cones are copied in
-   (new flops become scan flops of the same drive and Vt), the changed
-   registers' D pins move to the copies, and gates left without a load are
-   removed in turn.
-#. New cells start at the mean place of their neighbours and are legalized
-   with every start cell LOCKED.
-#. Each new flop is clocked from the leaf net of the nearest free-clock flop
-   of its own unit (``u_sequencer``), so no tree cell is added. Its scan
-   enable comes from the same flop.
-#. Each new flop goes in front of the nearest flop of a ``clk`` chain that
-   still has room, so chains 1 to 7 end within one flop of each other.
-   The chain list is written from the edit.
-#. Only the nets whose pins changed, and held nets with M1, V1 or M2 shapes
-   over a new cell (which would shut in its pins), are routed. This runs in
-   a scratch session from DEF in which every other net is a special net
-   made of its old wires. The router then cannot move them. The routed
-   nets are spliced into the patched DEF.
-#. The whole design is timed at SS and FF on extracted wires and repaired
-   where it misses, with a 10 ps setup margin. Only repair buffers are
-   legalized. Their nets are routed in the same way.
-#. Fill, database, DEF and GDS.
-
-ECO targets
-~~~~~~~~~~~
-
-The goals of each ECO configuration were set from the edit lists before
-the first layout:
+The hooks are the outputs of gates that the logic needs anyway, so no cell
+is added for them. The read data of the register file is built as an OR of
+the selected registers, so that each select is one net. ``make hook-cost``
+synthesizes the same RTL again with the keep attributes ignored:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Patch
-     - Goal
-     - Reason
-   * - ``cells_added``
-     - 153 and 155
-     - at most 200
-     - the patch, with up to 30% repair buffers
-   * - ``cells_removed``
-     - 9 and 8
-     - at most 12
-     - only the old saturation's gates
-   * - ``cells_resized``
-     - 0
-     - at most 60
-     - repair may upsize drivers that the cones load
-   * - ``cells_moved``
-     - 0
-     - 0
-     - every start cell is locked
-   * - ``nets_rerouted``
-     - 251 and 246, with up to 120 over new cells
-     - at most 600
-     - the patch's nets, those over new cells and the repair's
+   * - Grade
+     - Cells with keeps
+     - Cells without
+     - Area with (um2)
+     - Area without (um2)
+   * - ``nnd`` (909 ps)
+     - 21,180
+     - 21,286
+     - 12,866.5
+     - 12,874.6
+   * - ``nnd_1250`` (800 ps)
+     - 22,082
+     - 22,022
+     - 12,950.7
+     - 12,943.1
 
-Timing of the changed paths
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-On the base layouts, the ``llr_data`` endpoints had +324.2 ps (909 ps) and
-+225.9 ps (800 ps) of setup slack at SS, at a depth of 16 cells, and +51.3
-and +50.0 ps of hold at FF. The sequencer's queue and pass registers had
-at least +118.6 ps (909 ps, the crossing from ``req_toggle``) and +96.4 ps
-(800 ps, from ``pass_active``) at SS, and +35.2 ps of hold at FF. No
-endpoint was short, so the bounds were not put into registers of their
-own. The patched cone is
-deeper (18 cells at 909 ps), and after the ECO's repair the ``llr_data``
-endpoints keep +36.6 ps at 909 ps. The run records give the figures of
-each attempt.
+The differences (-106 and +60 cells, under 0.1% of area) are synthesis
+choices around the kept nets, not cells for them. The figures are from
+``make hook-cost`` on commit ``24a182c``.
