@@ -6,7 +6,8 @@ concrete cases through it. Each row below is a fault that a case showed,
 with the fix now in the plan and the test or run that covers it. Rows
 D1 to D3 come from a second reading of the plan, rows S1 to S4 from the
 reading of the 1.25 GHz grade, and rows E1 to E5 from the reading of
-ECO 1 (release 1.2). Bench runs are named by
+ECO 1 (release 1.2), and rows V1 to V5 from the reading of revision 1.3
+(spare cells and the metal-only ECO 2). Bench runs are named by
 their plusargs (``+test=NAME``).
 
 .. list-table::
@@ -264,3 +265,64 @@ their plusargs (``+test=NAME``).
        at 576 flops.
      - the floorplan check and the scan shift simulation on both ECO
        layouts (run 15)
+   * - V1
+     - ECO 1's cone copy takes each new register's fan-in back to
+       registers, so the clip flag would need a 7-bit subtraction and two
+       compares against variable bounds, some 50 to 60 gates with a dozen
+       XOR functions, against one XOR2 in a spare group. The same compare on
+       freely placed cells was -45.5 ps at 909 ps and -139.5 ps at 800 ps
+       before repair.
+     - high
+     - The base keeps the saturation's two decisions, the register file's
+       selects and the ``CAUSE`` clear strobe as named nets, and the cone
+       copy stops at base nets that the patched netlist shares. The new
+       paths' slack is projected at 800 ps before the first layout.
+     - the ECO's edit list (gates by spare type) and projection, and
+       sign-off ``slack`` on ``nnd_1250_eco2`` (run 16)
+   * - V2
+     - A pass's first LLR comes about 20 cycles after the previous
+       ``PASS_DONE``. With ``CAUSE[6]`` set at once, the early clips of
+       pass 2 are set before the handler of pass 1 clears bit 6, and the
+       read on pass 2's ``PASS_DONE`` shows 0.
+     - medium
+     - A per-pass flag beside layer two, copied into ``CAUSE[6]`` on the
+       edge of that pass's ``PASS_DONE``.
+     - the patched bench's case in which only the next pass's first LLRs
+       are bounded, with ``CAUSE`` read at several delays (run 16)
+   * - V3
+     - The stitch sorts scan flops by the clock port that their clock net
+       leads to, so a spare flop whose clock is joined only at clock tree
+       synthesis stops it. A flop added after the stitch is in no chain, a
+       dont_touch sink stops the tree builder, and a tied scan enable
+       makes every later flop of its chain read a constant in shift.
+     - medium
+     - Spare flops are created before the stitch with their clock on the
+       port net, scan enable on ``scan_en`` and data tied, fixed but not
+       dont_touch. Only the spare gates are dont_touch.
+     - the scan shift simulation through every chain and the chain balance
+       in the floorplan check on both grades (run 16)
+   * - V4
+     - An open output pin gets no access point, so base Metal2 wires may
+       run over it. ECO 1 rerouted 109 covering nets at 909 ps, and a
+       covering net with Metal6 or Metal7 shapes would change the kept
+       masks.
+     - medium
+     - The base keeps a Metal2 routing blockage over each open spare
+       output, which the ECO removes for the spares it uses. The used
+       groups' tie nets count in the nets-rerouted bound, and the edit
+       checks that no held net covers a chosen spare.
+     - sign-off ``frozen`` with the kept layers and the nets-rerouted goal
+       on both ECO 2 levels (run 16)
+   * - V5
+     - The workload's expected LLRs hold about 800 saturated values, so
+       after it ``CAUSE`` reads 0x41 and a check of bits 31:6 fails, and
+       the collisions run reads 0x7F where it expects 0x3F after writing
+       all ones to ``IRQ_ENABLE``.
+     - medium
+     - ``CAUSE[6]`` is specified as a new readable bit, and only ``irq``
+       is unchanged while ``IRQ_ENABLE[6]`` is 0. The patched bench models
+       seven cause and enable bits from the reference model's per-pass
+       flag, and its reserved-bit checks cover bits 31:7. Each changed
+       check is listed.
+     - every run of the patched bench on the patched RTL, and the list of
+       changed checks in the verification notes (run 16)
