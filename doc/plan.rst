@@ -521,3 +521,228 @@ synthesizes the same RTL again with the keep attributes ignored:
 The differences (-106 and +60 cells, under 0.1% of area) are synthesis
 choices around the kept nets, not cells for them. The figures are from
 ``make hook-cost`` on commit ``24a182c``.
+
+Spare cells
+-----------
+
+Both grades carry groups of spare cells, so that a later functional fix of a
+few dozen gates can be made in the metal layers alone. Each group is
+created after global placement, in the stage ``4_spares`` between global
+placement and the scan stitch. Its cells are fixed and named
+``spare_<group>_<kind>_<index>``, and its tie nets
+``spare_<group>_low`` and ``spare_<group>_high``.
+
+Group mix
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs on
+   * - ``flop``
+     - SDFHx1
+     - 2
+     - D on tie-low, SE on ``scan_en``, SI from the stitch
+   * - ``inv``
+     - INVx1
+     - 2
+     - tie-low
+   * - ``buf``
+     - BUFx2
+     - 1
+     - tie-low
+   * - ``nand2``
+     - NAND2x1
+     - 2
+     - tie-low
+   * - ``nor2``
+     - NOR2x1
+     - 2
+     - tie-high
+   * - ``and2``
+     - AND2x2
+     - 1
+     - tie-low
+   * - ``or2``
+     - OR2x2
+     - 1
+     - tie-high
+   * - ``ao22``
+     - AO22x1
+     - 1
+     - tie-low
+   * - ``oai21``
+     - OAI21x1
+     - 1
+     - tie-high
+   * - ``xor2``
+     - XOR2x1
+     - 1
+     - tie-low
+   * - ``tielo``, ``tiehi``
+     - TIELOx1, TIEHIx1
+     - 1 each
+     -
+
+A group of 16 cells covers the gates of a small fix (inversion, a two-input
+function, an and-or or or-and-invert term, a compare bit and two
+registers), and the tie cells give the constants that a spare gate needs
+when it is used as a smaller function.
+
+Every cell is RVT. In the ``nnd`` build without spares, 72% of the placed
+cells and 94% of the flops are RVT, so a spare that joins a path times like
+the cells around it, and it leaks less than LVT while it waits. The drive is
+x1 where the kit has an x1 cell. BUFx2, AND2x2 and OR2x2 are the smallest of
+their functions outside the DONT_USE list. The flop is SDFHx1, the scan flop
+of the flow. The mix and flavour follow the design's cells and are not
+chosen for any particular fix.
+
+The gates and tie cells are dont_touch, and so are the tie nets. NOR2, OR2
+and OAI21 inputs go to the tie-high net, all other inputs to the tie-low
+net, which splits the load of each group about 2 to 1. Gate outputs have no
+net.
+
+Grid
+~~~~
+
+The core (199.15 x 124.20 um) is cut into 8 x 5 tiles of 24.89 x 24.84 um,
+the nearest whole division to a 25 um pitch, and each tile into 2 x 2
+quarters of 12.45 x 12.42 um. A group stands at the centre of each tile, or,
+where a quarter's centre lies in a fine region, at the centres of that
+tile's quarters in the region instead.
+
+The fine regions are where functional fixes land: ``u_sequencer``,
+``u_regs``, ``u_axi*`` and the output registers ``u_datapath.u_layer2.llr_*``.
+Each is the box of the middle half of the unit's registers in each axis
+(25th to 75th percentile) at global placement, widened by half a quarter so
+that even the eight output registers get one fine group.
+
+Each group is anchored at the nearest place to its grid point, within a
+quarter of the pitch in each axis, where a 2.7 x 2.7 um box is clear of
+every excluded area. A point without such a place gets no group. The cells
+then take the free legal sites nearest the anchor, flops first.
+
+Excluded areas
+~~~~~~~~~~~~~~
+
+All of these are found in the database by the stage, and again in the DEF
+by the floorplan check:
+
+- the placement blockages of the floorplan: the macro halos (1.08 um), the
+  pin escape in front of the weight store and the clock entry corner
+- the pin side of every macro, the edge that most of its signal pins touch,
+  to the depth of the weight store's escape (12 um). The sample and
+  extrinsic channels, 16 um between facing pin sides, therefore hold no
+  spares.
+- a 4.32 um square (one strap pitch) inside the core edge in front of every
+  signal port, for its port buffer and first wires
+- the bit-slice columns, each the box of its slot registers widened by one
+  site on each side for the nudges of later steps
+
+Count
+~~~~~
+
+The plan asks for about 1.5% of the placed cells. The base figure is taken
+from the final DEF of each grade built by the flow without the spare stage
+(taps, fill and macros left out), and the groups from the same flow with
+it. With the middle-half regions, the grid gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed cells without spares
+     - Groups (coarse, fine)
+     - Spare cells
+     - Share
+     - Flops (on ``axi_clk``)
+   * - ``nnd``
+     - 23,978
+     - 22 (17, 5)
+     - 352
+     - 1.47%
+     - 44 (2)
+   * - ``nnd_1250``
+     - 25,423
+     - 23 (17, 6)
+     - 368
+     - 1.45%
+     - 46 (4)
+
+The first trial took the 10th to 90th percentile for the fine regions and
+gave 29 groups (1.94%) at ``nnd``, so the regions were narrowed to the
+middle half.
+
+Flops and scan
+~~~~~~~~~~~~~~
+
+The spare flops are created before the stitch with CLK on the ``clk`` port
+net, or on ``axi_clk`` for the groups inside the AXI slave's region, because
+the stitch sorts flops by the clock port behind their clock net. They are
+fixed but not dont_touch, because the tree builder refuses a dont_touch
+sink. The stitch puts them into the chains with every other flop, so chain
+0 holds the ``axi_clk`` spares and chains 1 to 7 stay equal (stitch reports
+of the builds with and without spares):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chain 0
+     - Chains 1 to 7, each
+     - Without spares
+   * - ``nnd``
+     - 95
+     - 582
+     - 93 and 576
+   * - ``nnd_1250``
+     - 97
+     - 582
+     - 93 and 576
+
+Pin reach
+~~~~~~~~~
+
+Each M1 shape of an open gate output gets an M2 routing blockage of its own
+size, kept in the database and the DEF through routing, so that no base
+wire covers the pin and the router of a later ECO can still reach it. After
+detailed routing the route stage looks for any signal wire or V1 or V2 via
+over these shapes, writes the count to ``reports/8_spare_pins.txt`` and
+stops on any. Both grades have none (264 open outputs at ``nnd``, 276 at
+``nnd_1250``).
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+The floorplan check finds the groups by name and checks that:
+
+- every group holds the mix above as RVT or LVT cells at x1 or x2, fixed,
+  within 10 um of its centre
+- the number of groups is within a quarter of 1.5% of the other placed
+  cells divided by 16
+- no spare cell enters an excluded area
+- every gate input is on a tie net of its own group, every gate output is
+  open and under M2 blockages, and every flop is clocked from ``clk`` or
+  ``axi_clk``, with SE on ``scan_en`` and D on its group's tie
+- every free point of the rows, sampled every 2.16 um on every eighth row,
+  has a group within three quarters of the local pitch along each axis
+  (18.7 um, or 9.3 um in the fine regions), and no two groups are closer
+  than half the fine pitch
+
+A design whose count calls for no group, such as the small test
+floorplans, is judged on the count alone. The bad input
+``spares_group_missing`` takes the south-west group out of the placed
+design, and the check must report the hole that it leaves. On the routed
+layouts the farthest free point is 14.0 um (``nnd``) and 15.0 um
+(``nnd_1250``) from a group, and 8.0 um in the fine regions of both.
+
+Utilization
+~~~~~~~~~~~
+
+The starting utilization is counted on the design after the scan swap,
+which holds no spares, and the final one with them. The spares add
+42.3 um2 (0.17 points) at ``nnd`` and 44.3 um2 (0.18 points) at
+``nnd_1250``.

@@ -20,8 +20,9 @@ HANDOFF_NETLIST = $(HANDOFF)/$(TOP).v
 HANDOFF_LIBS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
 HANDOFF_SPEFS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
 HANDOFF_CHAINS  = $(HANDOFF)/$(TOP)_scan_chains.txt
+HANDOFF_SPARES  = $(HANDOFF)/$(TOP)_spares.tsv
 HANDOFF_VIEWS   = $(HANDOFF)/$(TOP).gds $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) \
-                  $(HANDOFF_SDCS) $(HANDOFF_CHAINS)
+                  $(HANDOFF_SDCS) $(HANDOFF_CHAINS) $(HANDOFF_SPARES)
 
 # Each mode's SDC is written for SS and for FF, the corners of sign-off, and
 # read back at its own corner.
@@ -123,6 +124,12 @@ handoff_scan = IN_DB=$(HANDOFF_FROM_DB) STITCH_REPORT=$(1) OUT_CHAINS=$(2) $(PNR
 
 $(HANDOFF_CHAINS): $(HANDOFF_FROM_DB) $(REPORTS)/scan_chains.txt flow/handoff_scan.tcl
 	$(call handoff_step,scan,$(call handoff_scan,$(REPORTS)/scan_chains.txt,$@))
+
+# SPARE CELLS
+# The list of spare cells for later ECOs: name, cell, place and, for flops,
+# the clock port.
+$(HANDOFF_SPARES): $(HANDOFF_FROM_DB) flow/handoff_spares.tcl
+	$(call handoff_step,spares,IN_DB=$< OUT_SPARES=$@ $(PNR_RUN) flow/handoff_spares.tcl)
 
 # CHECKS
 # The abstract, netlist and parasitics are read back in one session, each

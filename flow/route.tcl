@@ -47,6 +47,69 @@ if {$antenna_violations} {
     error "route: $antenna_violations antenna violations"
 }
 
+# SPARE OUTPUT PINS
+# Every open spare output must stay reachable for a metal-only ECO, so no
+# signal wire or via may cover any of its M1 shapes. The shapes are bucketed
+# by row to keep the search short.
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pin_shapes {}
+set open_pins 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} continue
+        incr open_pins
+        foreach shape [$iterm getGeometries] {
+            set rect [lindex $shape 1]
+            dict lappend pin_shapes [expr {[$rect yMin] / $row_height}] \
+                [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] [$inst getName]]
+        }
+    }
+}
+set covered {}
+set wire_shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    $shapes begin [$net getWire]
+    while {[$shapes next $wire_shape]} {
+        if {[$wire_shape isVia]} {
+            set via [$wire_shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$wire_shape getVia]
+            }
+            set layer [$via getBottomLayer]
+        } else {
+            set layer [$wire_shape getTechLayer]
+        }
+        if {[$layer getName] ni {M1 M2}} continue
+        set x0 [$wire_shape xMin]
+        set y0 [$wire_shape yMin]
+        set x1 [$wire_shape xMax]
+        set y1 [$wire_shape yMax]
+        for {set bucket [expr {$y0 / $row_height}]} {$bucket <= $y1 / $row_height} {incr bucket} {
+            if {![dict exists $pin_shapes $bucket]} continue
+            foreach pin [dict get $pin_shapes $bucket] {
+                lassign $pin px0 py0 px1 py1 name
+                if {$x0 < $px1 && $px0 < $x1 && $y0 < $py1 && $py0 < $y1} {
+                    dict set covered $name [$net getName]
+                }
+            }
+        }
+    }
+}
+set spare_report [open $::env(REPORTS)/8_spare_pins.txt w]
+puts $spare_report "spare outputs: $open_pins open, [dict size $covered] covered by signal wires"
+dict for {name net} $covered {
+    puts $spare_report "$name covered by $net"
+}
+close $spare_report
+puts "spare outputs: $open_pins open, [dict size $covered] covered by signal wires"
+if {$open_pins == 0 || [dict size $covered]} {
+    error "route: [dict size $covered] of $open_pins open spare outputs are covered by signal wires"
+}
+
 # FILL
 # Each flavour has its own implant layer, so a gap takes the fillers of the
 # flavour beside it.

@@ -13,16 +13,18 @@ export REPORTS
 FLOORPLAN_DB = $(BUILD)/2_floorplan.odb
 SCAN_DB      = $(BUILD)/3_scan.odb
 GPLACE_DB    = $(BUILD)/4_gplace.odb
+SPARES_DB    = $(BUILD)/4_spares.odb
 STITCH_DB    = $(BUILD)/5_stitch.odb
 DPLACE_DB    = $(BUILD)/6_dplace.odb
 
 LAYOUT_COMMON = flow/libraries.tcl flow/queries.tcl flow/constraints.tcl flow/check_placed.tcl
 
-.PHONY: floorplan scan gplace stitch place check-floorplan check-slices test-layout-checks
+.PHONY: floorplan scan gplace spares stitch place check-floorplan check-slices test-layout-checks
 
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
 gplace: $(GPLACE_DB)
+spares: $(SPARES_DB)
 stitch: $(STITCH_DB)
 place: $(DPLACE_DB) $(REPORTS)/6_dplace.png
 
@@ -45,7 +47,10 @@ $(SCAN_DB): $(FLOORPLAN_DB) flow/scan_swap.tcl flow/libraries.tcl flow/queries.t
 $(GPLACE_DB): $(SCAN_DB) flow/place_global.tcl flow/slices.tcl $(LAYOUT_COMMON)
 	$(call run_stage,flow/place_global.tcl,$<)
 
-$(STITCH_DB): $(GPLACE_DB) flow/scan_stitch.tcl flow/libraries.tcl
+$(SPARES_DB): $(GPLACE_DB) flow/spares.tcl flow/libraries.tcl
+	$(call run_stage,flow/spares.tcl,$<)
+
+$(STITCH_DB): $(SPARES_DB) flow/scan_stitch.tcl flow/libraries.tcl
 	$(call run_stage,flow/scan_stitch.tcl,$<)
 
 $(DPLACE_DB): $(STITCH_DB) flow/place_detail.tcl $(LAYOUT_COMMON)
@@ -69,7 +74,8 @@ CHECK_FLOORPLAN = $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 CHECK_SLICES    = $(OPENROAD) -no_splash -exit scripts/check_slices.tcl
 
 check-floorplan: $(CHECK_DEF) $(START_BUILD)/3_scan.odb
-	DEF=$(CHECK_DEF) START_DEF=$(START_BUILD)/3_scan.def CHAINS=$(REPORTS)/scan_chains.txt $(CHECK_FLOORPLAN)
+	DEF=$(CHECK_DEF) START_DEF=$(START_BUILD)/3_scan.def CHAINS=$(REPORTS)/scan_chains.txt SLOTS=$(REPORTS)/slices.tsv \
+	  $(CHECK_FLOORPLAN)
 
 check-slices: $(CHECK_DEF)
 	DEF=$(CHECK_DEF) SLOTS=$(REPORTS)/slices.tsv $(CHECK_SLICES)
@@ -81,7 +87,7 @@ CASES = tests/cases/layout
 CASE_RUN = IN_DB=$(FLOORPLAN_DB) $(PNR_RUN) tests/layout_case.tcl
 CASE_LOGS = $(LOGS)/cases
 
-test-layout-checks: $(FLOORPLAN_DB)
+test-layout-checks: $(FLOORPLAN_DB) $(DPLACE_DB)
 	mkdir -p $(CASE_LOGS)
 	$(CASE_RUN) > $(CASE_LOGS)/clean.log 2>&1
 	! SDC_FILE=$(CASES)/sdc_no_match.sdc $(CASE_RUN) > $(CASE_LOGS)/sdc_no_match.log 2>&1
@@ -97,14 +103,21 @@ test-layout-checks: $(FLOORPLAN_DB)
 	! CASE=$(CASES)/supply_unconnected.tcl $(CASE_RUN) > $(CASE_LOGS)/supply_unconnected.log 2>&1
 	grep -q "is not on a POWER net" $(CASE_LOGS)/supply_unconnected.log
 	DEF=$(CASES)/floorplan_good.def START_DEF=$(CASES)/floorplan_start.def CHAINS=$(CASES)/floorplan_good_chains.txt \
-	  $(CHECK_FLOORPLAN) > $(CASE_LOGS)/floorplan_good.log 2>&1
+	  SLOTS=$(CASES)/slices_slots.tsv $(CHECK_FLOORPLAN) > $(CASE_LOGS)/floorplan_good.log 2>&1
 	! DEF=$(CASES)/floorplan_turned_macro.def START_DEF=$(CASES)/floorplan_start.def CHAINS=$(CASES)/floorplan_good_chains.txt \
-	  $(CHECK_FLOORPLAN) > $(CASE_LOGS)/floorplan_turned_macro.log 2>&1
+	  SLOTS=$(CASES)/slices_slots.tsv $(CHECK_FLOORPLAN) > $(CASE_LOGS)/floorplan_turned_macro.log 2>&1
 	grep -q "is R0, planned R180" $(CASE_LOGS)/floorplan_turned_macro.log
 	! DEF=$(CASES)/floorplan_chain_on_synchronizer.def START_DEF=$(CASES)/floorplan_start.def \
-	  CHAINS=$(CASES)/floorplan_chain_on_synchronizer.txt $(CHECK_FLOORPLAN) > $(CASE_LOGS)/floorplan_chain.log 2>&1
+	  CHAINS=$(CASES)/floorplan_chain_on_synchronizer.txt SLOTS=$(CASES)/slices_slots.tsv $(CHECK_FLOORPLAN) \
+	  > $(CASE_LOGS)/floorplan_chain.log 2>&1
 	grep -q "ends on synchronizer first stage" $(CASE_LOGS)/floorplan_chain.log
+	DEF=$(BUILD)/6_dplace.def START_DEF=$(START_BUILD)/3_scan.def CHAINS=$(REPORTS)/scan_chains.txt \
+	  SLOTS=$(REPORTS)/slices.tsv $(CHECK_FLOORPLAN) > $(CASE_LOGS)/floorplan_spares_good.log 2>&1
+	! DEF=$(BUILD)/6_dplace.def START_DEF=$(START_BUILD)/3_scan.def CHAINS=$(REPORTS)/scan_chains.txt \
+	  SLOTS=$(REPORTS)/slices.tsv CASE=$(CASES)/spares_group_missing.tcl $(CHECK_FLOORPLAN) \
+	  > $(CASE_LOGS)/spares_group_missing.log 2>&1
+	grep -q "no spare group within" $(CASE_LOGS)/spares_group_missing.log
 	DEF=$(CASES)/slices_placed.def SLOTS=$(CASES)/slices_slots.tsv $(CHECK_SLICES) > $(CASE_LOGS)/slices_good.log 2>&1
 	! DEF=$(CASES)/slices_placed.def SLOTS=$(CASES)/slices_slots_two_rows_off.tsv $(CHECK_SLICES) > $(CASE_LOGS)/slices_far.log 2>&1
 	grep -q "2.00 rows from its slot" $(CASE_LOGS)/slices_far.log
-	@echo "layout checks: 9 bad inputs caught, 3 good inputs passed"
+	@echo "layout checks: 10 bad inputs caught, 4 good inputs passed"

@@ -25,17 +25,24 @@ set halo_um 1.08
 set channel_um 16.0
 set flush_um 0.048
 set chain_count 8
+set escape_um 12.0
+set port_depth_um 4.32
+set coarse_columns 8
+set coarse_rows 5
+set spare_share 0.015
 
 # INPUTS
 # DEF is the placed design, START_DEF the design right after the scan swap,
-# which sets the starting utilization, and CHAINS the stitch stage's list.
-foreach name {DEF START_DEF CHAINS LEF_TECH LEF_CELLS LEF_MACROS} {
+# which sets the starting utilization, CHAINS the stitch stage's list and
+# SLOTS the bit-slice slot table. CASE, if set, alters the placed design for
+# the bad inputs under tests/cases.
+foreach name {DEF START_DEF CHAINS SLOTS LEF_TECH LEF_CELLS LEF_MACROS} {
     if {![info exists ::env($name)]} {
         puts "FAIL inputs: $name is not set"
         exit 1
     }
 }
-foreach path [list $::env(DEF) $::env(START_DEF) $::env(CHAINS)] {
+foreach path [list $::env(DEF) $::env(START_DEF) $::env(CHAINS) $::env(SLOTS)] {
     if {![file readable $path]} {
         puts "FAIL inputs: cannot read $path"
         exit 1
@@ -93,6 +100,9 @@ verdict "utilization and outline" $faults
 
 # PLACED DESIGN
 set block [read_block $::env(DEF)]
+if {[info exists ::env(CASE)]} {
+    source $::env(CASE)
+}
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -510,6 +520,324 @@ if {[llength $core_lengths] && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mat
 }
 puts "chain lengths: $lengths"
 verdict "scan chains" $faults
+
+# SPARE CELLS
+# Groups are found by name (spare_GROUP_KIND_INDEX). Each must hold the full
+# mix, stay clear of every excluded area, and tie its gate inputs to its own
+# tie cells with the outputs open under M2 blockages. The count follows the
+# other placed cells, and every free part of the standard-cell area must lie
+# within three quarters of a pitch of a group, measured along each axis.
+set faults {}
+set mix {flop 2 inv 2 buf 1 nand2 2 nor2 2 and2 1 or2 1 ao22 1 oai21 1 xor2 1 tielo 1 tiehi 1}
+set kind_cells {flop SDFHx1 inv INVx buf BUFx nand2 NAND2x nor2 NOR2x and2 AND2x or2 OR2x ao22 AO22x oai21 OAI21x
+                xor2 XOR2x tielo TIELOx1 tiehi TIEHIx1}
+set group_size [tcl::mathop::+ {*}[dict values $mix]]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set groups {}
+set placed_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+        incr placed_cells
+        continue
+    }
+    if {![regexp {^spare_(g\d+)_([a-z0-9]+)_(\d+)$} $name -> group kind index] || ![dict exists $mix $kind]} {
+        lappend faults "$name is not named spare_GROUP_KIND_INDEX of a known kind"
+        continue
+    }
+    if {![regexp "^[dict get $kind_cells $kind]\[12\]?_ASAP7_75t_\[RL\]\$" [$master getName]]} {
+        lappend faults "$name is a [$master getName], not an RVT or LVT $kind at x1 or x2"
+    }
+    if {![$inst isFixed]} {
+        lappend faults "$name is not fixed"
+    }
+    dict lappend groups $group [list $kind $inst]
+}
+
+# MIX AND CENTRES
+set centres {}
+set spare_cells 0
+dict for {group members} $groups {
+    set counts {}
+    set xs {}
+    set ys {}
+    foreach member $members {
+        lassign $member kind inst
+        dict incr counts $kind
+        set box [$inst getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr spare_cells
+    }
+    foreach {kind count} $mix {
+        set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+        if {$found != $count} {
+            lappend faults "group $group has $found $kind, planned $count"
+        }
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    foreach cell_x $xs cell_y $ys {
+        if {max(abs($cell_x - $x), abs($cell_y - $y)) > 10.0 * $dbu} {
+            lappend faults "group $group spreads more than 10 um from its centre"
+            break
+        }
+    }
+    dict set centres $group [list $x $y]
+}
+
+# COUNT
+set expected [expr {$placed_cells * $spare_share / $group_size}]
+puts [format "spare cells: %d groups, %d cells, %.2f%% of %d other placed cells (%.1f groups at %.1f%%)" \
+    [dict size $groups] $spare_cells [expr {100.0 * $spare_cells / max(1, $placed_cells)}] $placed_cells \
+    $expected [expr {100 * $spare_share}]]
+if {abs([dict size $groups] - $expected) > max(1.0, 0.25 * $expected)} {
+    lappend faults [format "%d spare groups, %.1f planned within a quarter" [dict size $groups] $expected]
+}
+
+# EXCLUDED AREAS
+# Macro halos and the floorplan's other placement blockages, the macros' pin
+# sides to the escape depth, a strip in front of every signal pin and the
+# bit-slice columns, each widened by a site.
+set excluded {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend excluded [list "a placement blockage" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set escape [expr {round($escape_um * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    lappend excluded [list "the halo of [$inst getName]" [expr {$x0 - $halo}] [expr {$y0 - $halo}] \
+        [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+    set touches [dict create west 0 east 0 south 0 north 0]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMin] == $x0} { dict incr touches west }
+        if {[$pin xMax] == $x1} { dict incr touches east }
+        if {[$pin yMin] == $y0} { dict incr touches south }
+        if {[$pin yMax] == $y1} { dict incr touches north }
+    }
+    switch [lindex [lsort -stride 2 -index 1 -integer -decreasing $touches] 0] {
+        west  { set rect [list [expr {$x0 - $escape}] $y0 $x0 $y1] }
+        east  { set rect [list $x1 $y0 [expr {$x1 + $escape}] $y1] }
+        south { set rect [list $x0 [expr {$y0 - $escape}] $x1 $y0] }
+        north { set rect [list $x0 $y1 $x1 [expr {$y1 + $escape}]] }
+    }
+    lappend excluded [list "the pin side of [$inst getName]" {*}$rect]
+}
+set port_depth [expr {round($port_depth_um * $dbu)}]
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    switch [side_of $bterm $die] {
+        south { set rect [list [expr {$x - $port_depth / 2}] [$core yMin] [expr {$x + $port_depth / 2}] [expr {[$core yMin] + $port_depth}]] }
+        north { set rect [list [expr {$x - $port_depth / 2}] [expr {[$core yMax] - $port_depth}] [expr {$x + $port_depth / 2}] [$core yMax]] }
+        west  { set rect [list [$core xMin] [expr {$y - $port_depth / 2}] [expr {[$core xMin] + $port_depth}] [expr {$y + $port_depth / 2}]] }
+        default { set rect [list [expr {[$core xMax] - $port_depth}] [expr {$y - $port_depth / 2}] [$core xMax] [expr {$y + $port_depth / 2}]] }
+    }
+    lappend excluded [list "the port edge at [$bterm getName]" {*}$rect]
+}
+set slot_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] getWidth]
+set slots {}
+set table [open $::env(SLOTS)]
+gets $table
+while {[gets $table line] >= 0} {
+    lassign [split $line \t] name x y
+    lappend slots [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+}
+close $table
+set columns {}
+foreach slot [lsort -integer -index 0 $slots] {
+    lassign $slot x y
+    if {[llength $columns] && $x - [lindex $columns end 0] < $slot_width} {
+        lassign [lindex $columns end] cx0 cy0 cx1 cy1
+        lset columns end [list $cx0 [expr {min($cy0, $y)}] [expr {max($cx1, $x + $slot_width)}] [expr {max($cy1, $y + $row_height)}]]
+    } else {
+        lappend columns [list $x $y [expr {$x + $slot_width}] [expr {$y + $row_height}]]
+    }
+}
+foreach column $columns {
+    lassign $column x0 y0 x1 y1
+    lappend excluded [list "a slice column" [expr {$x0 - $site_width}] $y0 [expr {$x1 + $site_width}] $y1]
+}
+proc excluded_by {x0 y0 x1 y1} {
+    foreach area $::excluded {
+        lassign $area what ax0 ay0 ax1 ay1
+        if {$x0 < $ax1 && $ax0 < $x1 && $y0 < $ay1 && $ay0 < $y1} {
+            return $what
+        }
+    }
+    return ""
+}
+dict for {group members} $groups {
+    foreach member $members {
+        set inst [lindex $member 1]
+        set box [$inst getBBox]
+        set what [excluded_by [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$what ne ""} {
+            lappend faults "[$inst getName] enters $what"
+        }
+    }
+}
+
+# CONNECTIONS
+set blocked {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M2"} {
+        dict set blocked "[$box xMin] [$box yMin] [$box xMax] [$box yMax]" 1
+    }
+}
+set open_outputs 0
+dict for {group members} $groups {
+    set tie_nets {}
+    foreach member $members {
+        lassign $member kind inst
+        if {$kind in {tielo tiehi}} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    dict set tie_nets [[$iterm getNet] getName] 1
+                }
+            }
+        }
+    }
+    foreach member $members {
+        lassign $member kind inst
+        set name [$inst getName]
+        if {$kind eq "flop"} {
+            set clock [source_port [[$inst findITerm CLK] getNet]]
+            if {$clock ni {clk axi_clk}} {
+                lappend faults "$name is clocked from '$clock'"
+            }
+            if {[buffered_source [[$inst findITerm SE] getNet]] ne "port scan_en"} {
+                lappend faults "SE of $name is not on scan_en"
+            }
+            set d_net [[$inst findITerm D] getNet]
+            if {$d_net eq "NULL" || ![dict exists $tie_nets [$d_net getName]]} {
+                lappend faults "D of $name is not on a tie of group $group"
+            }
+            continue
+        }
+        if {$kind in {tielo tiehi}} continue
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal]} {
+                if {[$iterm getNet] eq "NULL" || ![dict exists $tie_nets [[$iterm getNet] getName]]} {
+                    lappend faults "$name/$pin is not on a tie of group $group"
+                }
+            } elseif {[$iterm isOutputSignal]} {
+                incr open_outputs
+                if {[$iterm getNet] ne "NULL"} {
+                    lappend faults "$name/$pin is not open"
+                }
+                foreach shape [$iterm getGeometries] {
+                    set rect [lindex $shape 1]
+                    if {![dict exists $blocked "[$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"]} {
+                        lappend faults "$name/$pin has a shape with no M2 blockage over it"
+                        break
+                    }
+                }
+            }
+        }
+    }
+}
+
+# SPACING AND COVER
+# The fine regions are the middle half of each unit's registers in each
+# axis. Every free point of the rows, sampled every 2.16 um on every eighth
+# row, must have a group within three quarters of the local pitch along each
+# axis. No two groups stand closer than half the fine pitch.
+if {$expected >= 0.5} {
+    set coarse_pitch [expr {max(double([$core dx]) / $coarse_columns, double([$core dy]) / $coarse_rows)}]
+    set fine_pitch [expr {$coarse_pitch / 2}]
+    set fine_boxes {}
+    foreach pattern {u_sequencer.* u_regs.* u_axi* u_datapath.u_layer2.llr_*} {
+        set xs {}
+        set ys {}
+        foreach inst [$block getInsts] {
+            if {![string match $pattern [$inst getName]]} continue
+            set box [$inst getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {![llength $xs]} {
+            lappend faults "no instance matches $pattern"
+            continue
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set low [expr {int(0.25 * ([llength $xs] - 1))}]
+        set high [expr {int(ceil(0.75 * ([llength $xs] - 1)))}]
+        lappend fine_boxes [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
+    }
+    set step [expr {round(2.16 * $dbu)}]
+    set worst_coarse 0
+    set worst_fine 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {([$box yMin] - [$core yMin]) / $row_height % 8} continue
+        for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+            set y [expr {[$box yMin] + $row_height / 2}]
+            if {[excluded_by $x $y [expr {$x + 1}] [expr {$y + 1}]] ne ""} continue
+            set fine 0
+            foreach fine_box $fine_boxes {
+                lassign $fine_box x0 y0 x1 y1
+                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                    set fine 1
+                }
+            }
+            set nearest ""
+            foreach {group centre} $centres {
+                set distance [expr {max(abs($x - [lindex $centre 0]), abs($y - [lindex $centre 1]))}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+            set limit [expr {0.75 * ($fine ? $fine_pitch : $coarse_pitch)}]
+            if {$fine} {
+                set worst_fine [expr {max($worst_fine, $nearest eq "" ? 1e9 : $nearest)}]
+            } else {
+                set worst_coarse [expr {max($worst_coarse, $nearest eq "" ? 1e9 : $nearest)}]
+            }
+            if {$nearest eq "" || $nearest > $limit} {
+                dict set holes [format "%.1f %.1f" [expr {round($x / $coarse_pitch)}] [expr {round($y / $coarse_pitch)}]] \
+                    [format "no spare group within %.1f um of %.1f %.1f" [expr {$limit / $dbu}] \
+                    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            }
+        }
+    }
+    if {[info exists holes]} {
+        lappend faults {*}[dict values $holes]
+    }
+    set closest ""
+    foreach {group centre} $centres {
+        foreach {other other_centre} $centres {
+            if {$other eq $group} continue
+            set distance [expr {hypot([lindex $centre 0] - [lindex $other_centre 0], [lindex $centre 1] - [lindex $other_centre 1])}]
+            if {$closest eq "" || $distance < $closest} {
+                set closest $distance
+            }
+            if {$distance < $fine_pitch / 2 && $group < $other} {
+                lappend faults [format "groups %s and %s are %.1f um apart" $group $other [expr {$distance / $dbu}]]
+            }
+        }
+    }
+    puts [format "spare cells: farthest free point %.1f um from a group (coarse pitch %.1f), %.1f um (fine pitch %.1f),\
+        closest groups %.1f um apart, %d open outputs" [expr {$worst_coarse / $dbu}] [expr {$coarse_pitch / $dbu}] \
+        [expr {$worst_fine / $dbu}] [expr {$fine_pitch / $dbu}] [expr {($closest eq "" ? 0 : $closest) / $dbu}] $open_outputs]
+}
+verdict "spare cells" $faults
 
 } message]} {
     puts "FAIL check could not run: $message"
