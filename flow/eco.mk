@@ -21,26 +21,90 @@ ifneq ($(ECO_BASE),)
 
 $(RTL_FILES): $(PATCHED)/applied ;
 
+BASE_BUILD   = build/$(ECO_BASE)
+BASE_DB      = $(BASE_BUILD)/final.odb
+EDIT_DB      = $(BUILD)/10_edit.odb
+ECO_ROUTE_DB = $(BUILD)/11_route.odb
+REPAIR_DB    = $(BUILD)/12_repair.odb
+ECO_COMMON   = flow/corners.tcl flow/constraints.tcl flow/scan_enable.tcl \
+               flow/timing_summary.tcl flow/via_resistance.tcl
+
+.PHONY: eco2 eco2-edit eco2-route eco2-repair
+
+eco2: $(REPAIR_DB)
+eco2-edit: $(EDIT_DB)
+eco2-route: $(ECO_ROUTE_DB)
+eco2-repair: $(REPAIR_DB)
+
+# The base level is built by its own make when its layout is missing.
+$(BASE_DB) $(BASE_BUILD)/final.def $(BASE_BUILD)/final.v $(BASE_BUILD)/3_scan.odb:
+	$(MAKE) --no-print-directory final LEVEL=$(ECO_BASE)
+
+# ECO 2 EDIT
+# The changed registers' cones of the patched netlist, cut at nets that the
+# base layout has, are mapped onto the spare cells' types and bound to free
+# spares. The base's chain list and slice slots stand, as no flop is added.
+ECO_WORK     = $(BUILD)/eco_work
+
+# A group holds two each of INV, NAND2 and NOR2 and one of the other gates,
+# so the cone maps onto the first three, one BUF, AO22 and OAI21 only. With
+# AND2 and OR2 as well, ten AND2 of one cone took ten groups across the die.
+SPARE_MAP_CELLS = INVx1 BUFx2 NAND2x1 NOR2x1 AO22x1 OAI21x1
+EDIT_SCRIPTS = flow/eco_cones.py flow/eco2_places.tcl tools/eco_map.tcl flow/eco2_bind.py flow/eco2_edit.tcl
+
+$(EDIT_DB): export EDITS = $(REPORTS)/eco2_edits.tsv
+$(EDIT_DB): export PROJECTION = $(REPORTS)/eco2_projection.txt
+$(EDIT_DB): export BASE_SPEF = $(BASE_BUILD)/final.spef
+$(EDIT_DB): $(BASE_DB) $(BASE_BUILD)/final.def $(BASE_BUILD)/final.v $(NETLIST) $(EDIT_SCRIPTS) $(ECO_COMMON)
+	mkdir -p $(REPORTS) $(LOGS) $(ECO_WORK)
+	cp $(BASE_BUILD)/reports/slices.tsv $(BASE_BUILD)/reports/scan_chains.txt $(REPORTS)/
+	python3 flow/eco_cones.py $(BASE_BUILD)/final.v $(NETLIST) $(ECO_WORK)/cone.v $(REPORTS)/eco2_ports.tsv \
+	  --avoid $(BASE_BUILD)/final.def $(LIB_SS) $(LEF_CELLS) $(LEF_MACROS) > $(REPORTS)/eco2_cones.txt
+	IN_DB=$< BASE_SPEF=$(BASE_BUILD)/final.spef PLACES=$(ECO_WORK)/places.tsv PORTS=$(REPORTS)/eco2_ports.tsv \
+	  $(PNR_RUN) flow/eco2_places.tcl > $(LOGS)/eco2_places.log 2>&1 || { tail -n 30 $(LOGS)/eco2_places.log; exit 1; }
+	CONE=$(ECO_WORK)/cone.v MAPPED=$(ECO_WORK)/cone_mapped.v \
+	  SPARE_TYPES="$(addsuffix _ASAP7_75t_R,$(SPARE_MAP_CELLS))" \
+	  $(SPARE_MAP_RUN) > $(REPORTS)/eco2_map.txt 2>&1 || { tail -n 30 $(REPORTS)/eco2_map.txt; exit 1; }
+	python3 flow/eco2_bind.py $(ECO_WORK)/places.tsv $(REPORTS)/eco2_ports.tsv $(ECO_WORK)/cone_mapped.v $(EDITS) \
+	  $(LEF_CELLS) $(LEF_MACROS) > $(REPORTS)/eco2_binding.txt
+	$(call run_stage,flow/eco2_edit.tcl,$<)
+
 # Only the patch's nets are routed, in a scratch session from DEF that holds
 # every other net as special wires, and their wiring is spliced into the
 # patched DEF.
 ECO_ROUTE_SCRIPTS = flow/eco_route.tcl flow/eco_route_scratch.tcl flow/eco_route_splice.py flow/eco_route_load.tcl
-ECO_WORK     = $(BUILD)/eco_work
 
-# Routes the nets listed in $(2) of database $(1), and those over the new
-# cells listed in $(3), into the database $@.
+# Routes the nets listed in $(2) of database $(1) whole, those over the new
+# cells listed in $(3) too, and a branch to the new pins of each net listed
+# in $(4), into the database $@.
 define route_patch
 	mkdir -p $(ECO_WORK) $(LOGS) $(REPORTS); \
 	start=$$(date +%s); \
-	export NEW_CELLS=$(3) ROUTED_NETS=$(REPORTS)/$(notdir $(basename $@))_nets.txt STAGE=$(notdir $(basename $@)) UNROUTED_DEF=$(ECO_WORK)/$(notdir $(basename $@))_unrouted.def \
-	  ROUTED_DEF=$(ECO_WORK)/$(notdir $(basename $@))_scratch.def SPLICED_DEF=$(ECO_WORK)/$(notdir $(basename $@))_spliced.def; \
-	log=$(LOGS)/$(notdir $(basename $@)); \
+	stage=$(notdir $(basename $@)); \
+	export NEW_CELLS=$(3) BRANCH_NETS=$(4) ANCHORS=$(ECO_WORK)/$${stage}_anchors.tsv \
+	  ROUTED_NETS=$(REPORTS)/$${stage}_nets.txt STAGE=$$stage UNROUTED_DEF=$(ECO_WORK)/$${stage}_unrouted.def \
+	  ROUTED_DEF=$(ECO_WORK)/$${stage}_scratch.def SPLICED_DEF=$(ECO_WORK)/$${stage}_spliced.def; \
+	log=$(LOGS)/$$stage; \
 	ROUTE_NETS=$(2) IN_DB=$(1) $(PNR_RUN) flow/eco_route.tcl > $$log.log 2>&1 || { tail -n 30 $$log.log; exit 1; }; \
 	ROUTE_NETS=$$ROUTED_NETS $(PNR_RUN) flow/eco_route_scratch.tcl > $${log}_scratch.log 2>&1 || { tail -n 30 $${log}_scratch.log; exit 1; }; \
-	python3 flow/eco_route_splice.py $$UNROUTED_DEF $$ROUTED_DEF $$ROUTED_NETS $$SPLICED_DEF; \
+	python3 flow/eco_route_splice.py $$UNROUTED_DEF $$ROUTED_DEF $$ROUTED_NETS $$SPLICED_DEF $(if $(4),$$ANCHORS); \
 	OUT_DB=$@ $(PNR_RUN) flow/eco_route_load.tcl > $${log}_load.log 2>&1 || { tail -n 30 $${log}_load.log; exit 1; }; \
-	echo "$(notdir $(basename $@)) $$(( $$(date +%s) - start )) s" >> $(REPORTS)/stage_times.txt
+	echo "$$stage $$(( $$(date +%s) - start )) s" >> $(REPORTS)/stage_times.txt
 endef
+
+# ECO 2 ROUTE
+# Metal only: the patch is routed on M2 to M5, so that M6 and above, and
+# the vias from V5 up, stay as the base has them.
+$(ECO_ROUTE_DB): export ROUTE_TOP = M5
+$(ECO_ROUTE_DB): $(EDIT_DB) $(ECO_ROUTE_SCRIPTS)
+	$(call route_patch,$<,$(REPORTS)/eco2_nets_whole.txt,,$(REPORTS)/eco2_nets_branch.txt)
+
+# ECO 2 REPAIR
+# The whole design is timed at SS and FF on extracted wires. A miss is
+# mended with free spare buffers and inverters alone, whose nets are routed
+# as the patch's were.
+$(REPAIR_DB): $(ECO_ROUTE_DB) flow/eco2_repair.tcl $(ECO_COMMON)
+	$(call run_stage,flow/eco2_repair.tcl,$<)
 
 endif
 

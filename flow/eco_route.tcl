@@ -11,10 +11,16 @@ close $file
 
 # Wires of held nets over a new cell can shut in its pins or short to them,
 # as the base was routed over fill there. Nets with M1, V1 or M2 shapes over
-# a new cell are routed again with the patch, clock leaves included.
-set file [open $::env(NEW_CELLS)]
+# a new cell are routed again with the patch, clock leaves included. Spares
+# were placed before the base was routed, so a patch on spares names none.
+set new_cells {}
+if {$::env(NEW_CELLS) ne ""} {
+    set file [open $::env(NEW_CELLS)]
+    set new_cells [split [string trim [read $file]] \n]
+    close $file
+}
 set boxes {}
-foreach name [split [string trim [read $file]] \n] {
+foreach name $new_cells {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "eco route: no cell $name"
@@ -22,14 +28,13 @@ foreach name [split [string trim [read $file]] \n] {
     set box [$inst getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-close $file
 set listed {}
 foreach name $names {
     dict set listed $name 1
 }
 set shape [odb::dbShape]
 set covering 0
-foreach net [$block getNets] {
+foreach net [expr {[llength $boxes] ? [$block getNets] : {}}] {
     set wire [$net getWire]
     if {$wire eq "NULL" || [dict exists $listed [$net getName]]} continue
     set shapes [odb::dbWireShapeItr]

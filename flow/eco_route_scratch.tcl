@@ -13,6 +13,70 @@ foreach name [split [string trim [read $file]] \n] {
     dict set patch $name 1
 }
 close $file
+# BRANCHES
+# A net that only gained pins keeps its wires, held like the others. Its new
+# pins and the old pin nearest them move to a branch net of their own, which
+# is routed here and joins the net's wires again in the splice.
+set branches {}
+if {[info exists ::env(BRANCH_NETS)] && $::env(BRANCH_NETS) ne ""} {
+    set file [open $::env(BRANCH_NETS)]
+    foreach line [split [string trim [read $file]] \n] {
+        if {$line eq ""} continue
+        lassign [split $line \t] name pins
+        dict set branches $name $pins
+    }
+    close $file
+}
+proc center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set anchors [open $::env(ANCHORS) w]
+dict for {name pins} $branches {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco scratch: no net $name"
+    }
+    set new_pins {}
+    set old_pins {}
+    foreach iterm [$net getITerms] {
+        if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $pins} {
+            lappend new_pins $iterm
+        } else {
+            lappend old_pins $iterm
+        }
+    }
+    if {![llength $new_pins] || ![llength $old_pins]} {
+        error "eco scratch: $name has [llength $new_pins] new and [llength $old_pins] old pins"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $new_pins {
+        lassign [center $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $new_pins]}]
+    set y [expr {$sum_y / [llength $new_pins]}]
+    set anchor ""
+    set best inf
+    foreach iterm $old_pins {
+        lassign [center $iterm] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set anchor $iterm
+        }
+    }
+    set branch [odb::dbNet_create $block ${name}__branch]
+    foreach iterm [concat $new_pins [list $anchor]] {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    puts $anchors "$name\t[[$anchor getInst] getName]/[[$anchor getMTerm] getName]"
+}
+close $anchors
+
 set held 0
 set shape [odb::dbShape]
 foreach net [$block getNets] {
@@ -42,7 +106,10 @@ foreach net [$block getNets] {
 puts "eco scratch: $held nets held as special wires"
 
 # ROUTE
-set_routing_layers -signal M2-M7 -clock M4-M7
+set bottom [expr {[info exists ::env(ROUTE_BOTTOM)] ? $::env(ROUTE_BOTTOM) : "M2"}]
+set top [expr {[info exists ::env(ROUTE_TOP)] ? $::env(ROUTE_TOP) : "M7"}]
+set_routing_layers -signal $bottom-$top -clock M4-$top
 global_route -verbose
-detailed_route -output_drc $::env(REPORTS)/$::env(STAGE)_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS)/$::env(STAGE)_drc.rpt -droute_end_iter 64 -verbose 1 \
+    -bottom_routing_layer $bottom -top_routing_layer $top
 write_def $::env(ROUTED_DEF)

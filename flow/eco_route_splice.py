@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 """Splice the routed nets of the patch into the unrouted DEF.
 
-  eco_route_splice.py UNROUTED.def ROUTED.def NETS.txt OUT.def
+  eco_route_splice.py UNROUTED.def ROUTED.def NETS.txt OUT.def [ANCHORS.tsv]
+
+Each net of NETS.txt takes its entry from ROUTED.def. Each net of
+ANCHORS.tsv keeps its old wires and gets the wires of its branch net
+(NAME__branch) of ROUTED.def added.
 """
 
 import re
@@ -31,7 +35,7 @@ def net_entries(lines):
 
 
 def main(argv):
-    if len(argv) != 5:
+    if len(argv) not in (5, 6):
         raise SystemExit(__doc__)
     unrouted = open(argv[1]).read().split("\n")
     routed = open(argv[2]).read().split("\n")
@@ -51,6 +55,27 @@ def main(argv):
         if pins > 1 and not any("ROUTED" in line for line in block):
             raise SystemExit(f"net {name} has {pins} pins and no wires in {argv[2]}")
         replacements[unrouted_entries[escaped]] = block
+
+    # BRANCHES
+    branches = []
+    if len(argv) == 6:
+        branches = [line.split("\t")[0] for line in open(argv[5]).read().split("\n") if line.strip()]
+    for name in branches:
+        branch = f"{name}__branch"
+        if name not in unrouted_entries or branch not in routed_entries:
+            raise SystemExit(f"branch of {name} is missing")
+        first, last = routed_entries[branch]
+        text = "\n".join(routed[first:last + 1])
+        match = re.search(r"\+ ROUTED (.*);\s*$", text, flags=re.S)
+        if not match or "+ " in match.group(1):
+            raise SystemExit(f"{branch} has no plain wiring in {argv[2]}")
+        first, last = unrouted_entries[name]
+        block = unrouted[first:last + 1]
+        if not any("+ ROUTED" in line for line in block):
+            raise SystemExit(f"net {name} has no wires to keep in {argv[1]}")
+        block[-1] = block[-1].rstrip().rstrip(";").rstrip()
+        block.append("      NEW " + match.group(1).strip() + " ;")
+        replacements[(first, last)] = block
     output = []
     skip_until = -1
     starts = {first: (last, block) for (first, last), block in replacements.items()}
@@ -65,7 +90,7 @@ def main(argv):
         output.append(line)
     with open(argv[4], "w") as handle:
         handle.write("\n".join(output))
-    print(f"splice: {len(replacements)} nets routed into {argv[4]}")
+    print(f"splice: {len(replacements) - len(branches)} nets routed and {len(branches)} branches added into {argv[4]}")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,313 @@
+#!/usr/bin/env python3
+"""Bind the mapped cone of a functional patch to free spares of the layout.
+
+  eco2_bind.py PLACES.tsv PORTS.tsv MAPPED.v EDITS.tsv LEF...
+
+Each gate of the mapped cone takes a free spare of its cell, and each new
+register a free spare flop on its clock, so that the half-perimeter wire
+length of the patch's nets, with long nets weighted up, is least. A greedy start is improved by moves
+and swaps until none pays. Spares with a pin under another net's wire are
+left out. The edit list EDITS.tsv is what the edit stage carries out.
+"""
+
+import collections
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_cones import read_directions, read_netlist  # noqa: E402
+
+SPARE_FLOP = "SDFHx1_ASAP7_75t_R"
+LONG_NET_UM = 40.0
+
+# Delay model of the binding, from the base's timing on extracted wires at
+# SS: a spare x1 gate takes about 45 ps and 1 ps per micron of its net;
+# the clock reaches the flops about 150 ps after its edge, net of setup and
+# uncertainty.
+PERIOD_PS = float(os.environ.get("CLK_PERIOD_PS", "800"))
+CAPTURE_PS = 150.0
+MARGIN_PS = 80.0
+STAGE_PS = 45.0
+STAGE_PS_PER_UM = 1.0
+CUT_PS_PER_UM = 1.0
+FLOP_PS = 400.0
+LATE_WEIGHT = 20.0
+
+
+def read_table(path):
+    rows = []
+    header = None
+    for line in open(path):
+        line = line.rstrip("\n")
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if header is None:
+            header = fields
+            continue
+        rows.append(dict(zip(header, fields)))
+    return rows
+
+
+def main(argv):
+    if len(argv) < 6:
+        raise SystemExit(__doc__)
+    places = read_table(argv[1])
+    ports = {row["port"]: row for row in read_table(argv[2])}
+    directions = read_directions(argv[5:])
+    _, instances, aliases = read_netlist(argv[3])
+
+    # FIXED PINS
+    fixed = {}
+    arrivals = {}
+    for row in places:
+        if row["kind"] == "pin":
+            fixed[row["name"]] = (float(row["x_um"]), float(row["y_um"]))
+            arrivals[row["name"]] = float(row["arrival_ps"])
+    free = collections.defaultdict(list)
+    spare_places = {}
+    covered = 0
+    for row in places:
+        if row["kind"] != "spare":
+            continue
+        if row["net"] != "-":
+            covered += 1
+            continue
+        key = row["cell"] if row["cell"] != SPARE_FLOP else (row["cell"], row["clock"])
+        free[key].append(row["name"])
+        spare_places[row["name"]] = (float(row["x_um"]), float(row["y_um"]))
+
+    # ITEMS
+    # Gates of the mapped cone, and a flop for each new register.
+    items = {}
+    for name, (master, pins) in sorted(instances.items()):
+        items[name] = master
+    new_registers = {}
+    for port, row in ports.items():
+        if port.startswith("d") and row["kind"] == "new":
+            item = f"flop {row['instance']}"
+            items[item] = (SPARE_FLOP, row["clock"])
+            new_registers[row["instance"]] = item
+    for item, key in items.items():
+        if len(free[key]) < sum(1 for other in items.values() if other == key):
+            raise SystemExit(f"not enough free spares of {key}")
+
+    # NETS
+    # Each net lists its pins as fixed places or items. A cut port of a new
+    # register is that register's spare flop.
+    def resolve(net):
+        while net in aliases:
+            net = aliases[net]
+        return net
+
+    nets = collections.defaultdict(list)
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            nets[resolve(net)].append(("item", name, pin, directions[master][pin]))
+    for port, row in ports.items():
+        net = resolve(port)
+        if port.startswith("c"):
+            if row["kind"] == "new":
+                nets[net].append(("item", new_registers[row["instance"]], "QN", "OUTPUT"))
+            else:
+                nets[net].append(("fixed", port, None, "OUTPUT"))
+        elif row["kind"] == "changed":
+            nets[net].append(("fixed", port, None, "INPUT"))
+        else:
+            nets[net].append(("item", new_registers[row["instance"]], "D", "INPUT"))
+    item_nets = collections.defaultdict(set)
+    for net, pins in nets.items():
+        for kind, name, pin, direction in pins:
+            if kind == "item":
+                item_nets[name].add(net)
+
+    place_of = {}
+
+    def position(kind, name):
+        return fixed[name] if kind == "fixed" else place_of.get(name)
+
+    def net_length(net):
+        points = [position(kind, name) for kind, name, _, _ in nets[net]]
+        points = [point for point in points if point is not None]
+        if len(points) < 2:
+            return 0.0
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        return max(xs) - min(xs) + max(ys) - min(ys)
+
+    # A long net costs more than its length, since a spare's x1 drive then
+    # gives a slow edge to every load.
+    def net_cost(net):
+        length = net_length(net)
+        return length + length * length / LONG_NET_UM
+
+    # TIMING ESTIMATE
+    # Each stage takes a fixed delay and a delay per micron of the net it
+    # drives. Cut nets start at the base's extracted arrival, spare flops
+    # at a typical clock-to-output, and every D pin is due a period later.
+    # Misses weigh far more than wire length.
+    driver_of = {}
+    for net, pins in nets.items():
+        for kind, name, pin, direction in pins:
+            if direction == "OUTPUT":
+                driver_of[net] = (kind, name)
+    gate_order = []
+    done = {net for net, (kind, name) in driver_of.items() if kind == "fixed" or name.startswith("flop ")}
+    remaining = [name for name in items if not name.startswith("flop ")]
+    while remaining:
+        ready = [name for name in remaining
+                 if all(resolve(net) in done for pin, net in instances[name][1].items()
+                        if directions[instances[name][0]][pin] != "OUTPUT")]
+        if not ready:
+            raise SystemExit("the mapped cone has a loop")
+        for name in ready:
+            gate_order.append(name)
+            remaining.remove(name)
+            for pin, net in instances[name][1].items():
+                if directions[instances[name][0]][pin] == "OUTPUT":
+                    done.add(resolve(net))
+    output_net = {name: resolve(net) for name in gate_order for pin, net in instances[name][1].items()
+                  if directions[instances[name][0]][pin] == "OUTPUT"}
+    due = PERIOD_PS + CAPTURE_PS
+    endpoints = [net for net, pins in nets.items()
+                 for kind, name, pin, direction in pins if direction == "INPUT" and pin in (None, "D")]
+
+    def late_cost():
+        arrival = {}
+        for net, (kind, name) in driver_of.items():
+            if kind == "fixed":
+                arrival[net] = arrivals[name] + CUT_PS_PER_UM * net_length(net)
+            elif name.startswith("flop "):
+                arrival[net] = FLOP_PS + STAGE_PS_PER_UM * net_length(net)
+        for name in gate_order:
+            inputs = [arrival[resolve(net)] for pin, net in instances[name][1].items()
+                      if directions[instances[name][0]][pin] != "OUTPUT"]
+            net = output_net[name]
+            arrival[net] = max(inputs) + STAGE_PS + STAGE_PS_PER_UM * net_length(net)
+        return sum(max(0.0, arrival[net] + MARGIN_PS - due) for net in endpoints), arrival
+
+    def item_cost(*names):
+        touched = set()
+        for name in names:
+            touched |= item_nets[name]
+        return sum(net_cost(net) for net in touched) + LATE_WEIGHT * late_cost()[0]
+
+    # GREEDY START
+    # Items nearest the fixed pins go first, each to the free spare nearest
+    # the mean of its placed neighbours.
+    bound = {}
+    taken = set()
+    order = sorted(items, key=lambda name: -sum(1 for net in item_nets[name]
+                                                 for kind, _, _, _ in nets[net] if kind == "fixed"))
+    pending = list(order)
+    while pending:
+        best = None
+        for name in pending:
+            points = [position(kind, other) for net in item_nets[name]
+                      for kind, other, _, _ in nets[net] if other != name]
+            points = [point for point in points if point is not None]
+            if points or best is None:
+                best = (name, points)
+                if points:
+                    break
+        name, points = best
+        pending.remove(name)
+        if points:
+            target = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+        else:
+            target = (sum(point[0] for point in fixed.values()) / len(fixed),
+                      sum(point[1] for point in fixed.values()) / len(fixed))
+        candidates = [spare for spare in free[items[name]] if spare not in taken]
+        spare = min(candidates, key=lambda spare: abs(spare_places[spare][0] - target[0])
+                    + abs(spare_places[spare][1] - target[1]))
+        bound[name] = spare
+        taken.add(spare)
+        place_of[name] = spare_places[spare]
+
+    # MOVES AND SWAPS
+    start = sum(net_length(net) for net in nets)
+    for round_number in range(50):
+        improved = False
+        for name in order:
+            here = item_cost(name)
+            best_move = None
+            for spare in free[items[name]]:
+                if spare == bound[name]:
+                    continue
+                owner = next((other for other, used in bound.items() if used == spare), None)
+                old = bound[name]
+                if owner is None:
+                    place_of[name] = spare_places[spare]
+                    delta = item_cost(name) - here
+                    place_of[name] = spare_places[old]
+                else:
+                    before = item_cost(name, owner)
+                    place_of[name], place_of[owner] = spare_places[spare], spare_places[old]
+                    delta = item_cost(name, owner) - before
+                    place_of[name], place_of[owner] = spare_places[old], spare_places[spare]
+                if delta < -1e-6 and (best_move is None or delta < best_move[0]):
+                    best_move = (delta, spare, owner)
+            if best_move:
+                _, spare, owner = best_move
+                old = bound[name]
+                bound[name] = spare
+                place_of[name] = spare_places[spare]
+                if owner is not None:
+                    bound[owner] = old
+                    place_of[owner] = spare_places[old]
+                improved = True
+        if not improved:
+            break
+    total = sum(net_length(net) for net in nets)
+
+    # EDIT LIST
+    net_ids = {}
+    for net in sorted(nets):
+        if net.startswith("c") and net in ports:
+            net_ids[net] = net
+        else:
+            net_ids[net] = "eco2_" + net.strip("_").replace("[", "_").replace("]", "")
+    lines = [f"# generated by flow/eco2_bind.py from {argv[1]}, {argv[2]} and {argv[3]}",
+             "kind\tname\tpin\tvalue"]
+    for port in sorted(ports, key=lambda port: (port[0], int(port[1:]))):
+        row = ports[port]
+        if port.startswith("c") and row["kind"] != "new":
+            lines.append(f"cut\t{port}\t{row['pin']}\t{row['instance']}")
+    for name in order:
+        if name.startswith("flop "):
+            register = name.split(" ", 1)[1]
+            lines.append(f"flop\t{bound[name]}\t-\t{register}")
+    for name in order:
+        if name.startswith("flop "):
+            continue
+        master, pins = instances[name]
+        lines.append(f"gate\t{bound[name]}\t-\t{master}")
+        for pin, net in sorted(pins.items()):
+            lines.append(f"pin\t{bound[name]}\t{pin}\t{net_ids[resolve(net)]}")
+    for net, pins in sorted(nets.items()):
+        for kind, name, pin, direction in pins:
+            if kind == "item" and name.startswith("flop "):
+                lines.append(f"pin\t{bound[name]}\t{pin}\t{net_ids[net]}")
+            elif kind == "fixed" and direction == "INPUT":
+                lines.append(f"load\t{ports[name]['instance']}\tD\t{net_ids[net]}")
+    with open(argv[4], "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    # REPORT
+    print(f"bind: {len(items)} spares bound, {covered} covered spares left out, "
+          f"patch wire length {start:.1f} um after the greedy start, {total:.1f} um bound")
+    counts = collections.Counter(key if isinstance(key, str) else key[0] for key in items.values())
+    print("spare cell\tused")
+    for cell, count in sorted(counts.items()):
+        print(f"{cell}\t{count}")
+    late, arrival = late_cost()
+    print(f"estimated latest D arrival {max(arrival[net] for net in endpoints):.1f} ps, due by {due:.1f} ps "
+          f"({PERIOD_PS:.0f} ps period)")
+    print("item\tspare\tx_um\ty_um\tnets um")
+    for name in order:
+        x, y = place_of[name]
+        print(f"{name}\t{bound[name]}\t{x:.1f}\t{y:.1f}\t{item_cost(name):.1f}")
+
+
+if __name__ == "__main__":
+    main(sys.argv)

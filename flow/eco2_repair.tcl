@@ -1,0 +1,51 @@
+source flow/corners.tcl
+source flow/timing_summary.tcl
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+
+# PARASITICS
+# The whole design is timed on wires extracted from the routed patch.
+set spef [file rootname $::env(OUT_DB)]_input.spef
+source flow/via_resistance.tcl
+extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+
+set ::clock_tree_built 1
+source flow/constraints.tcl
+source flow/scan_enable.tcl
+set_propagated_clock [all_clocks]
+timing_summary $reports/12_repair_before.txt
+set file [open $reports/eco2_used.txt]
+set used [split [string trim [read $file]] \n]
+close $file
+set spare_pins [get_pins -of_objects [get_cells $used]]
+report_checks -path_delay max -scenes slow -through $spare_pins -group_path_count 6 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > $reports/12_repair_patch_paths.txt
+report_checks -path_delay min -scenes fast -through $spare_pins -group_path_count 6 -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 1 >> $reports/12_repair_patch_paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+    -fields {fanout capacitance slew} -digits 1 >> $reports/12_repair_patch_paths.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/12_repair_electrical.txt
+
+# MISSES
+# A miss stops the stage: the repair with free spare buffers and inverters
+# is not written yet, and a layout that misses must not reach final.
+set misses {}
+foreach {corner delay check} {slow max setup slow min hold fast min hold} {
+    set worst [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {[llength $worst] && [get_property [lindex $worst 0] slack] < 0} {
+        lappend misses [format "%s %s %.1f ps" $corner $check [get_property [lindex $worst 0] slack]]
+    }
+}
+with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+if {[regexp {VIOLATED} $limits]} {
+    lappend misses "slew or capacitance limits"
+}
+if {[llength $misses]} {
+    error "eco repair: [join $misses {, }] after the patch's route; no spare repair is made yet"
+}
+
+write_db $::env(OUT_DB)
+write_def [file rootname $::env(OUT_DB)].def
