@@ -125,11 +125,15 @@ $(FINAL_NETLIST): $(BUILD)/final.odb flow/write_netlist.tcl
 
 $(EQUIV_FINAL_DIR)/equivalent: PLACED_NETLIST = $(FINAL_NETLIST)
 # The checker cannot pair the clock tree's gate clones with the RTL's one
-# gate, so they are merged in the job's copy of the netlist.
-$(EQUIV_FINAL_DIR)/equivalent: $(FINAL_NETLIST) $(EQUIV_SCAN_REF) scripts/merge_gate_clones.py | $(EQUIV_FINAL_DIR)
+# gate, so they are merged in the job's copy of the netlist. It pairs
+# registers by name, so the spare flops that the ECO uses take their
+# registers' names in that copy.
+$(EQUIV_FINAL_DIR)/equivalent: $(FINAL_NETLIST) $(EQUIV_SCAN_REF) scripts/merge_gate_clones.py \
+                               scripts/name_spare_flops.py | $(EQUIV_FINAL_DIR)
 	rm -f $@
 	$(call scan_job,$(EQUIV_FINAL_DIR))
 	python3 scripts/merge_gate_clones.py $(EQUIV_FINAL_DIR)/in/net.v $(EQUIV_FINAL_DIR)/in/merged.v
-	mv $(EQUIV_FINAL_DIR)/in/merged.v $(EQUIV_FINAL_DIR)/in/net.v
+	python3 scripts/name_spare_flops.py $(REPORTS)/eco2_edits.tsv $(EQUIV_FINAL_DIR)/in/merged.v $(EQUIV_FINAL_DIR)/in/net.v
+	rm $(EQUIV_FINAL_DIR)/in/merged.v
 	cd $$(realpath $(EQUIV_FINAL_DIR)) && $(EQUIV_RUN) job.yaml
 	touch $@
