@@ -92,7 +92,7 @@
    input  logic        sector_full,
    input  logic        sector_dropped,
    input  logic        sector_aborted,
-@@ -84,10 +85,10 @@
+@@ -84,10 +85,13 @@
    logic        overflow;
    logic        conflict;
    logic [3:0]  access_set;
@@ -102,12 +102,15 @@
 -  logic [5:0]  irq_enable;
 +  logic [6:0]  cause;
 +  logic [6:0]  cause_set;
-+  logic [6:0]  cause_clear;
 +  logic [6:0]  irq_enable;
++
++  // The clear of CAUSE stays a named net, so that a metal-only change reads
++  // the clear strobe instead of a decode of its own.
++  (* keep *) logic [6:0] cause_clear;
    logic [31:0] register_rdata;
  
    // Register selects stay named nets, so that a metal-only ECO can tap them.
-@@ -205,13 +206,15 @@
+@@ -205,13 +209,15 @@
      if (rst)
        irq_enable <= '0;
      else if (irq_enable_write)

@@ -50,7 +50,7 @@ ECO_WORK     = $(BUILD)/eco_work
 # so the cone maps onto the first three, one BUF, AO22 and OAI21 only. With
 # AND2 and OR2 as well, ten AND2 of one cone took ten groups across the die.
 SPARE_MAP_CELLS = INVx1 BUFx2 NAND2x1 NOR2x1 AO22x1 OAI21x1
-EDIT_SCRIPTS = flow/eco_cones.py flow/eco2_places.tcl tools/eco_map.tcl flow/eco2_bind.py flow/eco2_edit.tcl
+EDIT_SCRIPTS = flow/eco.mk flow/eco_cones.py flow/eco2_places.tcl tools/eco_map.tcl flow/eco2_bind.py flow/eco2_edit.tcl
 
 $(EDIT_DB): export EDITS = $(REPORTS)/eco2_edits.tsv
 $(EDIT_DB): export PROJECTION = $(REPORTS)/eco2_projection.txt
@@ -115,8 +115,8 @@ ifneq ($(ECO_BASE),)
 eco-boxes: $(REPORTS)/eco_boxes.tsv
 
 $(REPORTS)/eco_boxes.tsv: $(FINAL_DB) flow/eco_boxes.tcl
-	IN_DB=$< OUT_BOXES=$@ CELL_LISTS="$(REPORTS)/eco1_added.txt $(REPORTS)/eco1_repair_added.txt" \
-	  NET_LISTS="$(REPORTS)/11_route_nets.txt $(wildcard $(REPORTS)/12_repair_routed_nets.txt)" \
+	IN_DB=$< OUT_BOXES=$@ CELL_LISTS="$(REPORTS)/eco2_used.txt" \
+	  NET_LISTS="$(REPORTS)/11_route_nets.txt" \
 	  $(PNR_RUN) flow/eco_boxes.tcl > $(LOGS)/eco_boxes.log 2>&1 || { tail -n 20 $(LOGS)/eco_boxes.log; exit 1; }
 endif
 

@@ -18,7 +18,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_cones import read_directions, read_netlist  # noqa: E402
 
 SPARE_FLOP = "SDFHx1_ASAP7_75t_R"
-LONG_NET_UM = 40.0
+LONG_NET_UM = 6.0
 
 # Delay model of the binding, from the base's timing on extracted wires at
 # SS: a spare x1 gate takes about 45 ps and 1 ps per micron of its net;

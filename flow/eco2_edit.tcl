@@ -259,8 +259,23 @@ foreach net [$block getNets] {
         }
     }
 }
-if {[llength $covers]} {
-    error "eco edit: held wires cover pins of the patch: [lsort -unique $covers]"
+# A net of the spare groups (a tie net or a spare flop's scan net) that
+# covers a pin is routed again with the patch, as the nets-rerouted goal
+# allows. Any other covering net stops the edit.
+set held_covers {}
+foreach cover [lsort -unique $covers] {
+    set name [lindex $cover end]
+    if {[regexp {^spare_g\d+_} $name] && ![high_wires [$block findNet $name]]} {
+        if {![dict exists $routed $name]} {
+            lappend whole $name
+            dict set routed $name 1
+        }
+    } else {
+        lappend held_covers $cover
+    }
+}
+if {[llength $held_covers]} {
+    error "eco edit: held wires cover pins of the patch: $held_covers"
 }
 
 # RESULTS

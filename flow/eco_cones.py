@@ -453,7 +453,10 @@ def main(argv):
             continue
         value = base.value(net)
         ones = bin(value).count("1")
-        if LEAST_EACH_WAY <= ones <= PATTERNS - LEAST_EACH_WAY:
+        # A named net (a hook) may be rare, such as a register's write
+        # select, since its name and function together identify it.
+        least = LEAST_EACH_WAY if GENERATED.match(net) else LEAST_EACH_WAY_TERM
+        if least <= ones <= PATTERNS - least:
             by_value.setdefault(value, (name, pin, net))
 
     # DELTAS
@@ -484,6 +487,7 @@ def main(argv):
     # or a net whose function the base has. Every cut names the driver pin
     # of the base, which the layout keeps whatever the net is called there.
     cuts = {}
+    inverses = {}
     gates = []
     seen = set()
     stack = [patched_registers[name]["D"] for name in changed + new if name not in deltas]
@@ -513,6 +517,14 @@ def main(argv):
         if value in by_value:
             base_name, base_pin, base_net = by_value[value]
             cuts[net] = ("cell", base_name, base_pin, base_net)
+            continue
+        # The complement of a base net is cut there too, behind an inverter
+        # of the cone, so that a select that the patched netlist inverts
+        # is still read from the base's hook.
+        if (~value & MASK) in by_value:
+            base_name, base_pin, base_net = by_value[~value & MASK]
+            cuts[f"inverse {net}"] = ("cell", base_name, base_pin, base_net)
+            inverses[net] = f"inverse {net}"
             continue
         gates.append(name)
         stack.extend(patched.inputs(name).values())
@@ -612,6 +624,8 @@ def main(argv):
             if directions[master][pin] == "OUTPUT":
                 function = functions[master][pin]
                 body.append(f"  assign {identifier(net)} = {verilog_expression(function, nets)};  // {master}")
+    for net, key in sorted(inverses.items()):
+        body.append(f"  assign {identifier(net)} = ~{identifier(key)};")
     wires = sorted(set(identifiers.values()) - set(cut_ports.values()), key=lambda text: int(text[1:]))
     lines += [f"  wire {wire};" for wire in wires]
     lines += body

@@ -29,6 +29,9 @@ def main(argv):
     buffered = {}
     for match in BUFFER.finditer(netlist):
         connections = pins(match.group(1))
+        # An unused spare buffer has its output open.
+        if "Y" not in connections:
+            continue
         buffered[connections["Y"].strip()] = connections["A"].strip()
 
     def source(net):

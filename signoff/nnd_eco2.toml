@@ -21,3 +21,37 @@ vars = { CLK_PERIOD_PS = "909", AXI_CLK_PERIOD_PS = "1818" }
 name = "shift"
 sdc = ["constraints/nnd_shift.sdc"]
 vars = { SHIFT_PERIOD_PS = "10000" }
+
+# A metal-only change: every cell of the start layout keeps its master and
+# place, fill included, and the masks from M6 up with the vias from V5 up
+# are unchanged. Spare gates lose dont_touch and are reconnected, which no
+# kept item covers.
+[frozen]
+start = "build/nnd/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
+reason = "metal-only ECO 2 (CAUSE[6] LLR_CLIPPED) on the released layout of nnd, built only from its spare cells"
+
+# Goals of the patch, set from the edit list before the first layout: no
+# cell added, removed, resized or moved, and the nets of the edit (77, of
+# which 18 are tie and scan nets of the used spare groups) with a quarter
+# more for held nets that cover a chosen spare's pins.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 120
