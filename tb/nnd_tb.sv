@@ -778,6 +778,7 @@ module nnd_tb;
   bit          ready_random = 0;   // bready and rready follow the random generator
   bit          write_drop_armed = 0;   // an AXI reset drops what is in flight
   bit          read_drop_armed = 0;
+  bit          valids_withdrawn = 0;   // the master holds the AXI reset and abandons what it presents
 
   function automatic int new_id();
     int id = next_id % MAX_IDS;
@@ -892,7 +893,12 @@ module nnd_tb;
         end
         write_drop_armed = 0;
       end
-      if (!presenting && write_requests.size() > 0) begin
+      if (valids_withdrawn && presenting) begin
+        dropped_flag[current.id] = 1;
+        done_flag[current.id] = 1;
+        presenting = 0;
+      end
+      if (!presenting && write_requests.size() > 0 && !valids_withdrawn) begin
         current = write_requests.pop_front();
         s_axi_awaddr = current.address;
         s_axi_wdata = current.data;
@@ -934,7 +940,12 @@ module nnd_tb;
         end
         read_drop_armed = 0;
       end
-      if (!presenting && read_requests.size() > 0) begin
+      if (valids_withdrawn && presenting) begin
+        dropped_flag[current.id] = 1;
+        done_flag[current.id] = 1;
+        presenting = 0;
+      end
+      if (!presenting && read_requests.size() > 0 && !valids_withdrawn) begin
         current = read_requests.pop_front();
         s_axi_araddr = current.address;
         presenting = 1;
@@ -1793,6 +1804,39 @@ module nnd_tb;
       check_status("after the AXI reset round");
       read_check(PASSES, 2 * round + 2);
     end
+
+    // The master drops its valids with the reset, in the cycle after the
+    // slave raised its ready. Neither transfer was handed over, so neither
+    // may answer or act.
+    for (int kind = 0; kind < 2; kind++) begin
+      int id;
+      longint deadline;
+      phase = kind == 0 ? string'("AXI reset with a read withdrawn under arready")
+                        : string'("AXI reset with a write withdrawn under awready");
+      steps(20);
+      id = kind == 0 ? post_read(ID) : post_write(IRQ_ENABLE, 32'h0);
+      deadline = cycle + 40;
+      while ((kind == 0 ? s_axi_arready : s_axi_awready) !== 1'b1 && cycle < deadline)
+        step();
+      if (cycle >= deadline) begin
+        fail("the slave never raised its ready");
+      end else begin
+        axi_reset_assert();
+        valids_withdrawn = 1;
+        s_axi_arvalid = 1'b0;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        steps(12);
+        axi_reset_release();
+        valids_withdrawn = 0;
+        steps(20);
+      end
+      wait_done(id, 100);
+      if (!dropped_flag[id])
+        fail("a transfer withdrawn with the reset was taken");
+      read_check(IRQ_ENABLE, 6'h3F);
+    end
+    check_status("after the withdrawn transfers");
   endtask
 
   // PASS TRIGGER
@@ -1865,6 +1909,9 @@ module nnd_tb;
   localparam int PROBE_COMMAND = 2;
   localparam int PROBE_STATUS = 3;
   localparam int PROBE_OWN_SET = 4;
+  localparam int PROBE_WRITE_PAIR = 5;
+
+  int paired_id = -1;   // the second write of a PROBE_WRITE_PAIR
 
   // Word 0 of the first row of set 3, the set of the triggered pass.
   localparam logic [11:0] OWN_SET_WORD = WEIGHTS | 12'((4 * 3) << 5);
@@ -1888,6 +1935,10 @@ module nnd_tb;
       PROBE_WRITE: id = post_write(probe_address(offset), next_random());
       PROBE_COMMAND: id = post_write(COMMAND, 32'h0000_0130);
       PROBE_OWN_SET: id = post_write(OWN_SET_WORD, ~store_rows[4 * 3][31:0]);
+      PROBE_WRITE_PAIR: begin
+        id = post_write(probe_address(offset), ~probe_value(offset));
+        paired_id = post_write(probe_address(offset + 1), ~probe_value(offset) ^ 32'h5A5A_0F0F);
+      end
       default: id = post_read(STATUS);
     endcase
     if (advance < 0) begin
@@ -2176,6 +2227,9 @@ module nnd_tb;
     bit load_seen = 0;
     bit read_before = 0;
     bit read_after = 0;
+    int pair_before = 0;
+    int pair_during = 0;
+    int pair_after = 0;
     int write_before = 0;
     int write_after = 0;
     int write_held = 0;
@@ -2324,6 +2378,47 @@ module nnd_tb;
         core_reset(1, aligned ? 10 : 11);
         steps(10);
       end
+
+      // Two weight writes posted together, so that the second one's data is
+      // on the bus while the first one waits for the store. Each word must
+      // read back as its own write left it.
+      pair_before = 0;
+      pair_during = 0;
+      pair_after = 0;
+      for (int offset = -2; offset < 8; offset++) begin
+        int id;
+        longint load_first;
+        phase = $sformatf("weight writes back to back %0d cycles into a weight load, reset released %s", offset,
+                          aligned ? string'("on an axi_clk edge") : string'("between axi_clk edges"));
+        arm_trigger(0, 0);
+        weight_read_edges.delete();
+        record_weight_reads = 1;
+        post_into_load(offset, PROBE_WRITE_PAIR, id);
+        wait_done(id, 400);
+        wait_done(paired_id, 400);
+        steps(10);
+        record_weight_reads = 0;
+        load_first = load_start();
+        if (done_resp[id] != OKAY || done_resp[paired_id] != OKAY)
+          fail("weight write around a weight load answered SLVERR");
+        if (load_first < 0)
+          fail("no weight load of four store reads seen");
+        else if (done_accept[id] + 1 < load_first)
+          pair_before++;
+        else if (done_accept[id] + 1 <= load_first + 3)
+          pair_during++;
+        else
+          pair_after++;
+        if (trace)
+          $display("%s: first write taken %0d cycles after the load's first read", phase, done_accept[id] - load_first);
+        read_check(probe_address(offset), probe_value(offset));
+        read_check(probe_address(offset + 1), probe_value(offset + 1));
+        steps(40);
+        core_reset(1, aligned ? 10 : 11);
+        steps(10);
+      end
+      if (!pair_before || !pair_during || !pair_after)
+        fail("the write pairs did not reach the store before, during and after the weight load");
     end
 
     // STATUS read one cycle apart across a weight load, and a few reads well
