@@ -746,3 +746,114 @@ The starting utilization is counted on the design after the scan swap,
 which holds no spares, and the final one with them. The spares add
 42.3 um2 (0.17 points) at ``nnd`` and 44.3 um2 (0.18 points) at
 ``nnd_1250``.
+
+ECO 2: clipped LLRs
+-------------------
+
+ECO 2 adds ``CAUSE[6]`` ``LLR_CLIPPED`` and ``IRQ_ENABLE[6]`` of the
+interface specification (section Clipped LLRs) to both grades of release
+1.3 as a metal-only change of each routed layout, built from its spare
+cells alone. The levels are ``nnd_eco2`` on ``nnd`` and ``nnd_1250_eco2``
+on ``nnd_1250``. rtl/, tb/ and model/ stay as released, and the changes
+are the patches ``eco/llr_clipped_*.patch``, which make applies to a copy
+in ``build/eco2``.
+
+Added logic
+~~~~~~~~~~~
+
+- Layer two registers ``llr_bounded`` (either saturation decision, beside
+  ``llr_data``) and a pass flag ``pass_clipped``, set by each bounded LLR
+  and cleared at the pass's last LLR and by the core reset.
+- The register file gains ``cause[6]``, set on the edge of ``PASS_DONE``
+  when the pass flag or the last LLR was bounded, and ``irq_enable[6]``.
+  Bit 6 joins the read data of ``CAUSE`` and ``IRQ_ENABLE`` and the
+  interrupt term. The patch keeps ``cause_clear`` as a named net, so that
+  the clear reads the ``CAUSE`` clear strobe.
+
+Four flops and about 40 gates, against the estimate of four flops and 15
+gates: the cut could not use every hook (below).
+
+ECO steps
+~~~~~~~~~
+
+#. Synthesis of the patched copy through the project's synthesis script.
+#. Both netlists are simulated on 20,480 patterns of every register
+   output and input port, drawn at rates from 1/32 to 31/32 so that
+   register selects are met. Registers whose next state differs, and new
+   ones, are changed. A changed register whose next state only gains ones
+   keeps its old D net, or-ed with small terms (``ack_rdata[6]`` and
+   ``irq_level``).
+#. Each cone is cut at base nets of the same function, or of the
+   complement, found by that simulation. A named net (a hook) may be
+   rare, a made-up one must take each value on 64 patterns. Nets with
+   wires on M6 and above are not cut, since a metal-only change may not
+   reroute them.
+#. The cone is synthesized again with only the spare types INV, BUF,
+   NAND2, NOR2, AO22 and OAI21 allowed. AND2 and OR2 stand once in a
+   group, so with them a cone spread over a dozen groups.
+#. Each gate is bound to a free spare of its type, and each new register
+   to a spare flop on its clock. The binding minimizes wire length, with
+   long nets weighted up and a delay estimate of the new paths. Spares
+   with a pin under another net are left out.
+#. The edit clears dont_touch on the used spares, moves their inputs from
+   the tie nets to the cone's nets, and removes the M2 blockages over
+   their outputs. A held net over a chosen pin stops the edit, except a
+   tie or scan net of the spare groups, which is routed again.
+#. The new paths are projected before routing at SS and FF, with the
+   base's extracted wires and the patch's wires estimated from pin boxes
+   (``reports/eco2_projection.txt``).
+#. Only the edit's nets are routed, on M2 to M5, in a scratch session
+   that holds every other net as special wires, and spliced into the DEF.
+#. The whole design is timed at SS and FF on extracted wires. The repair
+   with free spare buffers is not written, so what is left is recorded in
+   ``reports/12_repair_misses.txt`` and judged by sign-off.
+
+Frozen items and goals
+~~~~~~~~~~~~~~~~~~~~~~
+
+Ports, pins, pin order, the outline, the placement and masters of every
+start cell (fill included), the clock tree, and the wires and vias of M6
+to M9 and V5 to V9 stay as released. The goals were set from the edit
+lists before the first layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Edit list (909 / 800 ps)
+     - Goal
+   * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
+     - 0
+     - 0
+   * - ``nets_rerouted``
+     - 77 / 94, of which 18 / 22 are tie and scan nets of the used groups
+     - at most 120
+
+Results of the third attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``nnd_eco2``
+     - ``nnd_1250_eco2``
+   * - Spares used (INV, NAND2, NOR2, AO22, OAI21, flops)
+     - 13, 11, 6, 5, 2, 4
+     - 11, 14, 11, 4, 3, 4
+   * - Projected setup slack of the new paths at SS
+     - +16.4 ps
+     - -57.0 ps
+   * - Setup at SS after the route (project's timing)
+     - -8.5 ps
+     - -102.3 ps
+   * - Slew over 320 ps at SS
+     - 10 pins, worst 549 ps
+     - 5 pins, worst 376 ps
+
+Two hooks could not be cut. ``cause_write`` is routed on M6 and M7 in
+both bases, and the patched netlist decodes the ``IRQ_ENABLE`` write
+from the address bits, so both cones reach into the AXI slave's address
+registers. Each group holds one AO22, so the fifth AO22 lands 60 um from
+its driver, which sets the worst slew. The run record of release 1.3
+lists the three attempts.
