@@ -145,7 +145,8 @@ check-levels:
 # Each step is a make of its own, run in this order, and the first failure
 # ends the run.
 CI_STEPS       = model-tests check-levels function xcheck bench-sizes synth place layout-checks equiv-placed equiv-fails \
-                 scan early nnd_1250-place nnd_1250-equiv-placed nnd_1250-early
+                 scan early nnd_1250-place nnd_1250-equiv-placed nnd_1250-early \
+                 nnd_eco2-patched-bench eco-early
 CI_TIMES       = build/ci_times.txt
 SIGNOFF_OUT    = build/signoff
 
@@ -170,6 +171,21 @@ ci:
 # The faster grade is placed, proved and held to its limits too.
 ci-nnd_1250-%:
 	$(MAKE) --no-print-directory ci-$* LEVEL=nnd_1250
+
+# The ECO levels: the lock and the patched copy's bench, and the early check
+# on each ECO's edited layout, side by side.
+ci-nnd_eco2-%:
+	$(MAKE) --no-print-directory ci-$* LEVEL=nnd_eco2
+
+ci-eco-early: $(PATCHED)/applied
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	$(MAKE) --no-print-directory ci-early LEVEL=nnd_eco2 > $(SIGNOFF_OUT)/ci-eco-early-nnd_eco2.txt 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory ci-early LEVEL=nnd_1250_eco2 > $(SIGNOFF_OUT)/ci-eco-early-nnd_1250_eco2.txt 2>&1 \
+	  || status=1; \
+	wait $$first || status=1; \
+	tail -n 1 $(SIGNOFF_OUT)/ci-early-nnd_eco2.log $(SIGNOFF_OUT)/ci-early-nnd_1250_eco2.log; \
+	exit $$status
 
 ci-patched-bench: $(PATCHED)/applied
 	mkdir -p $(SIGNOFF_OUT)
