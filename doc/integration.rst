@@ -166,12 +166,13 @@ arrivals in the SDC files and the order of the flops in each scan chain.
 Take every file of one grade from that grade's folder: a view of one grade
 does not describe the layout of the other.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is ECO 1 of the design plan on both grades: the output LLR
-limit in ``COMMAND[14:10]`` of the interface specification. It is a
-layout change inside the block only.
+Release 1.3 rebuilds both grades from an RTL that holds the output limit
+of ECO 1, with spare cells in the layout. ECO 2 (``CAUSE[6]``
+``LLR_CLIPPED``) is built as a metal-only change of each grade but is not
+signed off in this release, so its views are not for use.
 
 .. list-table::
    :header-rows: 1
@@ -180,36 +181,36 @@ layout change inside the block only.
      - Built from
      - Views
      - Release
-   * - ``nnd_eco1``, 1.1 GHz
-     - the routed ``nnd`` of release 1.1
-     - ``build/nnd_eco1/handoff/``
-     - 1.2
-   * - ``nnd_1250_eco1``, 1.25 GHz
-     - the routed ``nnd_1250`` of release 1.1
-     - ``build/nnd_1250_eco1/handoff/``
-     - 1.2
+   * - ``nnd``, 1.1 GHz
+     - RTL of release 1.3
+     - ``build/nnd/handoff/``
+     - 1.3
+   * - ``nnd_1250``, 1.25 GHz
+     - RTL of release 1.3
+     - ``build/nnd_1250/handoff/``
+     - 1.3
+   * - ``nnd_eco2``, ``nnd_1250_eco2``
+     - the routed grades of release 1.3, metal only
+     - ``build/LEVEL/handoff/``
+     - none (open)
 
-- Ports, pins, pin shapes and order, the outline, the supply pins, the
-  macros, the modes, the port budgets and the clock ports are those of the
-  base grade, so the 1.2 LEF can replace the 1.1 LEF of its grade in the
-  same slot unchanged.
-- Software that writes zeros to ``COMMAND[14:10]``, as every 1.1 driver
-  does, sees no change.
-- The netlist, SPEF, GDS and timing arcs differ from the base's. The
-  ``llr_data`` register is fed by new logic, and 15 scan flops are added,
-  so every ``clk`` chain (1 to 7) is two or three flops longer and its
-  order changes. Take the scan chain file of release 1.2 with its netlist.
-- The Liberty views are written again from the ECO layout. The port arcs
-  move by a few picoseconds, because repair resized some cells and the
-  clock leaves of the new flops carry more load. At SS, ``clk`` to
-  ``llr_valid`` went from 436.8 to 441.8 ps at 1.1 GHz and from 380.9 to
-  380.7 ps at 1.25 GHz, and the test top's setup slack into ``fe_valid``
-  from 889.9 to 873.9 ps at 1.1 GHz (758.2 ps in both 1.25 GHz views, run
-  15). Time the chip with the views of the release it uses.
+Against release 1.2:
 
-The views of releases 1.0 and 1.1 stay in ``build/nnd/handoff/`` and
-``build/nnd_1250/handoff/`` as make rebuilds them, and describe only those
-layouts.
+- Ports, pin shapes and order, the outline, the supply pins, the macros
+  and their places, the modes and the port budgets are unchanged, so the
+  1.3 LEF takes the slot of the 1.2 LEF of its grade.
+- Registers are unchanged. ``LIMIT`` in ``COMMAND[14:10]`` behaves as in
+  release 1.2. ``CAUSE[6]`` and ``IRQ_ENABLE[6]`` stay reserved in the
+  base levels.
+- The netlist, SPEF, GDS and timing arcs are new, since both grades were
+  synthesized and laid out again. The scan chains hold the spare flops:
+  chain 0 has 95 flops at 1.1 GHz and 97 at 1.25 GHz, chains 1 to 7 have
+  582 each. Take the scan chain file with its netlist.
+- ``nnd_spares.tsv`` in each hand-off folder lists every spare cell with
+  its type, place and, for a flop, its clock, for later ECOs.
+
+The views of releases 1.0 to 1.2 are rebuilt from their commits, which
+the README names, and describe only those layouts.
 
 Liberty views
 -------------

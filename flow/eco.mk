@@ -165,3 +165,13 @@ doc/images/$(LEVEL)_changes.png: $(FINAL_GDS) $(REPORTS)/eco_boxes.tsv flow/eco_
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/eco_picture.py $(FINAL_GDS) $(REPORTS)/eco_boxes.tsv $@
 endif
+
+# SPARE PICTURE
+# The spare cells (red) over the routed base layout, for the README.
+.PHONY: spares-picture
+spares-picture: doc/images/$(LEVEL)_spares.png
+
+doc/images/$(LEVEL)_spares.png: $(FINAL_GDS) $(REPORTS)/spares.tsv scripts/spare_boxes.py flow/eco_picture.py
+	mkdir -p $(@D)
+	python3 scripts/spare_boxes.py $(REPORTS)/spares.tsv $(FINAL_DEF) $(REPORTS)/spare_boxes.tsv $(LEF_MACROS)
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/eco_picture.py $(FINAL_GDS) $(REPORTS)/spare_boxes.tsv $@
