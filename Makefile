@@ -239,8 +239,10 @@ ci-early: $(if $(ECO_BASE),$(BUILD)/10_edit.def,$(BUILD)/6_dplace.def)
 # hand-off views are written and the own checks run, since none of them
 # reads the other's results. After a failed build step the steps that need
 # the layout are skipped, and every other step still runs, so that all
-# results are known. A step that fails while signoff/pending lists its name
-# counts as open (a row LEVEL:STEP), as does the command's own OPEN verdict.
+# results are known. A step that fails while signoff/open_steps lists its
+# name counts as open (a row LEVEL:STEP), as does the command's own OPEN
+# verdict. The command's own rows stay in signoff/pending, whose keys must
+# name its checks.
 # The command runs with --release unless SIGNOFF_RELEASE is 0, so its PASS
 # is also the release verdict.
 SIGNOFF_FROM_CLEAN ?= 1
@@ -252,7 +254,7 @@ SIGNOFF_CHECKS   = signoff-command handoff scan-sim xcheck reports check-floorpl
 SIGNOFF_RTL_ONLY = xcheck
 SIGNOFF_STEPS    = $(SIGNOFF_OUT)/make_signoff_$(LEVEL)
 SIGNOFF_TABLE    = $(SIGNOFF_OUT)/make_signoff_$(LEVEL).txt
-SIGNOFF_PENDING  = signoff/pending
+SIGNOFF_PENDING  = signoff/open_steps
 
 .PHONY: signoff signoff-level signoff-command
 

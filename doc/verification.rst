@@ -49,7 +49,10 @@ Bench runs
        beat 100 of a frame and at LLR 1,000 of a pass, then a bit-exact
        pass with extrinsics, and an access on every port right after
    * - ``axi_reset``
-     - ``axi_rst_n`` alone, the same way
+     - ``axi_rst_n`` alone, the same way. Then a read and a write that the
+       master withdraws with the reset, in the cycle after the slave raised
+       ``arready`` or ``awready``. Neither may be answered or take effect.
+       ``irq`` must be low from edge 4 of every AXI reset.
    * - ``reset_waiting``
      - Each reset alone while a weight-store read, a weight-store write or
        a command write waits behind a weight load
@@ -68,7 +71,12 @@ Bench runs
        pass. A write that the load holds back, or that comes after it, must
        set the bit when the queued command names the same set and leave it
        clear otherwise. The run fails unless every sweep has writes before,
-       during and after the load.
+       during and after the load. Two weight-store writes are also posted
+       together at ten offsets across a weight load, after resets on both
+       phases, so that the second write's data and strobes are on the bus
+       while the first waits for the store. Each word must read back as its
+       own write left it, and the pairs must reach the store before, during
+       and after the load.
    * - ``fifo``
      - The extrinsic FIFO level after each pass, and a first-iteration pass
        while a frame completes
@@ -118,6 +126,195 @@ Sign-off allows at most 12 runs, so ``limit`` is the only new one:
 The run fails on the release 1.1 RTL (``LLR 0 of pass 1 is -32, expected
 -5``) and passes at ``HIDDEN`` 3 and 4 as well.
 
+ECO 2 bench
+-----------
+
+The ECO 2 levels (``nnd_eco2``, ``nnd_1250_eco2``) run the bench with
+``eco/llr_clipped_tb.patch`` applied, against the RTL with
+``eco/llr_clipped_rtl.patch``. The bench and model patches are written
+from the interface, section "Clipped LLRs", and the CAUSE and IRQ_ENABLE
+rows of its register table. Every run stays, and the new case goes into
+``limit``.
+
+The Python model patch (``eco/llr_clipped_model.patch``) keeps y - x_E of
+each position in the trace, marks it bounded when it lies outside [-32, 31]
+under ``LIMIT`` 0 or outside [-L, L] under ``LIMIT`` L, and gives the pass
+flag as ``clipped`` (``detect_clipped`` returns the LLRs and the flag). The
+LLRs do not change. ``tests/test_clipped_model.py`` applies the patch to a
+copy and checks values on and beyond each bound, first-iteration passes at
+both rails (y is saturated by its rounding, so they are never bounded under
+``LIMIT`` 0), passes bounded only at their first four LLRs or their last,
+and that every LLR stays as released. The bench's own model gets the same
+flag per position and per pass, and the end of each pass sets the bench's
+``CAUSE[6]`` from it.
+
+Changed checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - ECO 2 bench
+   * - ``CAUSE`` and ``IRQ_ENABLE`` model
+     - seven bits. A pass end sets bit 6 when the bench model bounds some
+       LLR of the pass. For a pass whose data the bench does not predict
+       (the write sweeps of ``crossing``), bit 6 is unknown until it is
+       cleared or reset.
+   * - ``CAUSE`` reads (every run)
+     - reserved bits 31:7 must read 0 (31:6 before), and bit 6 must match
+       the model
+   * - ``irq`` in every cycle
+     - judged on bits 6:0 of ``CAUSE & IRQ_ENABLE``
+   * - ``IRQ_ENABLE`` reserved bits (``collisions``)
+     - a write of 0xFFFFFF80 reads 0 and of 0xFFFFFFFF reads 0x7F (0xFFFFFFC0
+       and 0x3F before)
+   * - ``CAUSE`` clears
+     - seven bits. The clears of every bit (``workload``, ``collisions``,
+       ``crossing``) write 0x7F, and ``random`` draws seven bits for its
+       clears and its ``IRQ_ENABLE``, from the same random sequence
+   * - Vector passes (``workload``, ``arith``)
+     - the bench model runs for every vector pass, since the flag comes from
+       it, and must give the vectors' LLRs (``arith`` only before)
+
+The new case in ``limit`` uses the run's weight set, where y is 2A - 1, on
+three sectors. A stays within -2 to 2, which puts -5 on the bound of
+``LIMIT`` 5 without crossing it. The quiet sector adds y of -32 and 30,
+which ``LIMIT`` 0 does not bound. The head and tail sectors put y at 19 on
+their first four positions or their last one. Before any pass the bench
+checks that its model bounds exactly those positions. The case checks:
+
+- a quiet pass followed at once by a head pass with ``LIMIT`` 5, nine
+  times, with ``CAUSE`` read 0, 4, 8, 12, 16, 20, 30, 60 and 200 cycles
+  after the quiet pass ends. Bit 6 must be clear until the head pass ends
+  and set after it, and the reads must land both before and after the head
+  pass's first LLR
+- a quiet pass after a head pass, with bit 6 cleared between them, leaves it
+  clear, and a pass bounded at its last LLR alone sets it
+- writing 0x3F leaves bit 6, writing 0x40 clears it
+- ``irq`` stays low with ``CAUSE[6]`` set and ``IRQ_ENABLE[6]`` clear, rises
+  when ``IRQ_ENABLE[6]`` is set and falls when it is cleared
+- a clear of bit 6 placed one ``clk`` cycle at a time from 8 cycles before
+  to 7 after the end of a head pass, with the bit set by the pass before.
+  The racing pass starts from the last beat of its sector, sent on odd and
+  even edges, so that its end falls on both phases of ``axi_clk``. Every end
+  from the first that keeps the bit must keep it, that first end must not
+  drop ``irq``, and the sweep must reach both sides
+- a core reset with bit 6 set clears ``CAUSE`` and ``IRQ_ENABLE``. A reset
+  100 LLRs into a head pass, after its bounded LLRs, then a quiet pass:
+  bit 6 must stay clear
+
+With both patches the bench passes all 12 runs on the patched RTL (``make
+ci-patched-bench LEVEL=nnd_eco2 THREADS=4``, report in
+``build/signoff/ci-bench-nnd_eco2``). ``limit`` takes 1.2 s and the whole
+bench about 7 s.
+
+``make patched-bench-fails`` applies the bench and model patches alone to
+a copy, builds it over the released RTL and runs every run. A run stops at
+its first failed check. Five runs fail on the release 1.3 RTL:
+
+.. code-block:: text
+
+   workload     CAUSE after the workload is 00000003, expected 1000011
+   random 2     irq low with CAUSE 1000001 and IRQ_ENABLE 1100000
+   axi_reset    CAUSE after the AXI reset is 0000000b, expected 1001011
+   collisions   read of 010 gave 0000003f, expected 0000007f
+   limit        CAUSE[6] clear 11 cycles after a pass that bounded its first LLRs
+
+No check of the patched bench fails on the patched RTL, so we found nothing
+in the RTL patch that departs from the interface.
+
+Mutant draws on ``nnd_eco2`` (``make mutant-draws LEVEL=nnd_eco2
+THREADS=4``, folders ``build/signoff/mutants_nnd_eco2_seedN``). Seeds 2, 5,
+9, 12 and 13 reach the pass flag and ``irq``'s bit 6 but not
+``llr_bounded`` or the ``CAUSE`` bit itself, so seeds 1, 3, 4, 6, 7 and 8
+were drawn as well (``MUTANT_SEEDS="1 3 4 6 7 8"``). Every mutant of the
+new logic is caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Seed
+     - Caught
+     - Mutants of the ECO 2 logic, and the run that caught each
+   * - 2
+     - 29/30, 19/20
+     - none
+   * - 5
+     - 30/30, 19/20
+     - 5: bit 6 of ``cause & irq_enable`` inverted (``random`` seed 1)
+   * - 9
+     - 29/30, 18/20
+     - none
+   * - 12
+     - 30/30, 17/20
+     - 5: lost reset of ``pass_clipped`` (``limit``, the quiet pass after
+       the core reset)
+   * - 13
+     - 29/30, 19/20
+     - 0: ``pass_clipped`` inverted where it is set (``random`` seed 2)
+   * - 1
+     - 27/30, 19/20
+     - none
+   * - 3
+     - 26/30, 16/20
+     - none
+   * - 4
+     - 28/30, 20/20
+     - 26: ``pass_clipped`` stuck at 1 in ``llr_clipped`` (``random`` seed 2)
+   * - 6
+     - 27/30, 20/20
+     - 0: ``llr_bounded`` stuck at 0 where the flag is set; 17: ``llr_valid``
+       inverted in ``llr_clipped`` (both ``axi_reset``)
+   * - 7
+     - 29/30, 17/20
+     - 4: ``llr_bounded`` inverted (``random`` seed 2); 19: ``cause_set[6]``
+       stuck at 0 (``axi_reset``)
+   * - 8
+     - 30/30, 18/20
+     - none
+
+The survivors of seeds 2, 5, 9, 12 and 13 are those of the release 1.3
+draws above. Seeds 1, 3, 4, 6, 7 and 8 leave survivors in the release 1.3
+logic that the draws of Mutant draws did not reach:
+
+- caught once the write pairs of ``crossing`` also differ in their
+  strobes: the write strobe copy loaded on other ``axi_clk`` edges (seed 3,
+  92 and seed 7, 96).
+- caught once ``irq`` must be low from edge 4 of an AXI reset: ``irq``
+  not cleared by the AXI reset (seed 8, 94).
+- invisible, for the reasons given above: the capture's word end (seed 1,
+  11, seed 7, 91), the busy terms (seed 4, 16 and 21, seed 8, 91), the
+  lost reset of ``grant_delay`` (seed 1, 109) and the reset value of the
+  window's ``first`` (seed 3, 6), which are flushed within the minimum
+  reset.
+- invisible, checked one by one: ``sum < 0`` read as ``sum < 1`` in layer
+  two's rounding (seed 1, 21) changes nothing, because a zero sum rounds to
+  zero either way. The padding bit 99 of a sector's last word (seed 6, 10)
+  lies beyond position 4607. The write error's reset value (seed 6, 22),
+  its update on a read (seed 7, 105) and ``PASSES`` selected by a write
+  (seed 6, 25) change only ``bresp`` or ``rdata`` while their valid is low.
+  The weight row gates without the reset term (seed 3, 18) leave the weight
+  registers as they were, which the interface allows (Resets).
+- not analyzed to the end: the pipeline clock gate held open (seed 1, 12,
+  seed 3, 14, seed 7, 16) and the inverted acknowledge condition of
+  ``ack_seen`` (seed 3, 107). We expect both to be invisible.
+- misses, open: bit 1 of layer one's sum register inverted (seed 3, 20),
+  an arithmetic fault that no run shows. We have not yet found which
+  weights and shifts expose it. ``sector_start`` taken without
+  ``fe_valid`` (seed 3, 96), which a start flag held without a valid beat
+  would show (Front-end port). The lost reset of ``load_request`` (seed 3,
+  108), which shows only for a core reset in the one cycle between a pass
+  start and its weight load grant.
+
+With these two checks, seeds 3, 7 and 8 were drawn again
+(``make mutant-draws LEVEL=nnd_eco2 THREADS=4 MUTANT_SEEDS="3 7 8"
+SIGNOFF_OUT=build/signoff/after2``): seed 3 now catches 26/30 and 17/20,
+seed 7 29/30 and 18/20, and seed 8 30/30 and 19/20. The ECO 2 mutants of
+seed 7 are still caught. The other seeds were not drawn again, and since
+both checks only add to the bench their figures can only rise.
+
 Own checks
 ----------
 
@@ -137,46 +334,197 @@ Own checks
    * - ``make scan-sim``
      - a shift through every scan chain of the placed netlist
 
-Mutants that survive
---------------------
+Mutant draws
+------------
 
-The default draw catches 27 of 30 and 18 of 20 in control logic, and
-``--seed 2`` 29 of 30 and 19 of 20. No port-visible rule of the interface
-tells the survivors apart:
+We judge the bench on sign-off's default draw and on the seeds of ``make
+mutant-draws`` (2, 5, 9, 12 and 13), all on the release 1.3 RTL. Each draw
+has 30 mutants over all modules and 20 in control logic. The "before"
+figures are from the bench as it was at release 1.3, the "after" figures
+from the bench with the two checks of this section.
 
-- A weight-store read that takes one more cycle in its write state writes
-  nothing, and delays a weight load by at most one cycle, within every
-  limit.
-- Layer one's busy term and the ``pass_active`` term of the pass end are
-  covered by ``pass_active`` where they are used.
-- Lost resets of the datapath's position flags (and of the capture word
-  end at ``--seed 2``) are flushed or overwritten within the minimum reset
-  of 8 cycles, before anything reads them.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 12 12 12
 
-Sign-off's default mutant draw on the patched RTL is the draw of release
-1.1 and touches none of the limit logic. Draws with ``--seed`` 2, 5, 9, 12
-and 13 (``make mutant-draws``) mutate the queue and pass limits and layer
-two's bounds, and every one of those mutants is caught. The seed 12 mutant
+   * - Draw
+     - Run (output folder under ``build/signoff``)
+     - All, before
+     - Control, before
+     - All, after
+     - Control, after
+   * - default
+     - ``signoff run signoff/nnd.toml --only lock,design,bench,coverage,mutants -j 4``
+       (``bench_default``, then ``after/bench_default``)
+     - 27/30
+     - 18/20
+     - 27/30
+     - 18/20
+   * - seed 2
+     - ``make mutant-draws LEVEL=nnd THREADS=4`` (``mutants_nnd_seed2``), then
+       with ``SIGNOFF_OUT=build/signoff/after`` (``after/mutants_nnd_seed2``)
+     - 29/30
+     - 19/20
+     - 29/30
+     - 19/20
+   * - seed 5
+     - the same (``mutants_nnd_seed5``, ``after/mutants_nnd_seed5``)
+     - 29/30
+     - 19/20
+     - 30/30
+     - 19/20
+   * - seed 9
+     - the same (``mutants_nnd_seed9``, ``after/mutants_nnd_seed9``)
+     - 29/30
+     - 16/20
+     - 29/30
+     - 18/20
+   * - seed 12
+     - the same (``mutants_nnd_seed12``, ``after/mutants_nnd_seed12``)
+     - 30/30
+     - 17/20
+     - 30/30
+     - 17/20
+   * - seed 13
+     - the same (``mutants_nnd_seed13``, ``after/mutants_nnd_seed13``)
+     - 29/30
+     - 19/20
+     - 29/30
+     - 19/20
+
+The bench passed all 12 runs on the RTL in both default runs. Two checks
+were sharpened later, from the draws on the ECO 2 level (see ECO 2 bench):
+the write pairs differ in their strobes, and ``irq`` must be low during an
+AXI reset. The final bench passes all runs in
+``build/signoff/after2/bench_default``, with the same default draw figures. Three
+survivors of the earlier bench are now caught:
+
+- The register copy of the write data loads on every ``axi_clk`` edge
+  (seed 9, number 97) or on every edge but the take (seed 5, number 27).
+  This shows only when a weight-store write waits behind a weight load
+  while the next write is already on the bus. The write pairs of
+  ``crossing`` catch both::
+
+    BENCH FAIL weight writes back to back 0 cycles into a weight load, reset released
+    on an axi_clk edge: read of e80 gave 25a5fcf0, expected 7ffff3ff
+
+- The read take ignores ``arvalid`` (seed 9, number 100). A master that
+  withdraws a read with the AXI reset, while ``arready`` is high, then
+  gets a response to a read it never handed over. The withdrawn read of
+  ``axi_reset`` catches it::
+
+    BENCH FAIL AXI reset with a read withdrawn under arready: rvalid with no read outstanding
+
+Every other survivor was checked one by one against the RTL and is
+invisible at the ports under the rule named below, except bit 21 of the
+pass count, which is a miss. The "after" runs leave the same survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Draw, number
+     - Mutation
+     - Verdict
+   * - default, 0
+     - ``access_write`` stuck at 1 in the weight store's state after a read
+       (``nnd_weights.sv:89``)
+     - Invisible under the interface, Passes. A read takes one more cycle
+       in the write state, where its request has already been acknowledged,
+       so it writes nothing. A weight load requested in that cycle waits one
+       cycle more. The pass start (``STATUS`` bit 8) does not move, the first
+       LLR still comes 15 cycles after the first sample read, and the gap
+       between passes grows from 20 to at most 21 cycles, within 4, 20 and 46.
+   * - default, 12
+     - layer one's busy stuck at 0 in the datapath's busy
+       (``nnd_datapath.sv:102``)
+     - Invisible under the interface, Passes ("the previous pass has emitted
+       its last LLR"). Layer one holds positions only between a pass start
+       and its last LLR, while ``pass_active`` is high, and both uses of
+       busy (the pass start and the pipeline clock enable) are ORed with or
+       gated by ``pass_active``.
+   * - seed 9, 98
+     - ``x_valid`` stuck at 0 in the datapath's busy
+     - As default 12.
+   * - seed 12, 107
+     - the datapath's busy stuck at 0
+     - As default 12. No stage holds a position once the pass's last LLR
+       has left layer two, which is the edge at which ``pass_active`` falls.
+   * - seed 13, 94
+     - ``|valid`` stuck at 0 in layer two's busy (``nnd_layer2.sv:134``)
+     - As default 12.
+   * - default, 20
+     - ``pass_active`` stuck at 1 in the pass end (``nnd_sequencer.sv:170``)
+     - Invisible under the interface, LLR port. The pipeline's last-position
+       flag comes only with position 4607 of a running pass, so the term is
+       always 1 where it is read.
+   * - default, 93; seed 2, 104
+     - lost reset of layer one's ``last`` and ``first`` flags
+       (``nnd_layer1.sv:85``)
+     - Invisible under the interface, Resets (reset held at least 8
+       ``clk`` cycles). The flags are a four-stage shift from the window's
+       flags, which are reset, so they hold zeros after four cycles of the
+       internal reset. That reset lasts as long as ``rst_n`` was low.
+   * - default, 107; seed 5, 103
+     - lost reset of the window's ``valid`` flags (``nnd_window.sv:56``)
+     - As default 93. ``x_valid`` is reset, so the four stages are zero
+       after five reset cycles.
+   * - seed 2, 11
+     - ``phase == 4`` stuck at 1 in the capture's word end
+       (``nnd_capture.sv:56``)
+     - Invisible under the interface, Front-end port and Passes. Every beat
+       then writes its partial word, and the word's last beat overwrites it
+       with the full word before the slot is FULL. A pass reads only a FULL
+       slot, so it reads the same words.
+   * - seed 9, 17
+     - bit 21 of the pass count stuck at 0 (``nnd_sequencer.sv:210``)
+     - Miss. ``PASSES`` shows it after 2,097,152 passes (about 9.7 x 10^9
+       ``clk`` cycles), which no run within 40 seconds reaches, and the
+       RTL has no other way to load the count.
+   * - seed 9, 107
+     - bit 3 of the extrinsic read countdown's reset value inverted
+       (``nnd_ext_buffer.sv:101``)
+     - Invisible under the interface, Passes. The countdown is read only
+       while a frame is being read, and each pass's first frame read loads
+       it, so the value after reset is never used.
+   * - seed 12, 98
+     - the extrinsic read word's ``loading`` reset to 1
+       (``nnd_ext_buffer.sv:144``)
+     - Invisible under the interface, Passes. It reloads the extrinsic
+       shift register once after reset, and a pass's first frame read
+       reloads it before any extrinsic enters the datapath.
+   * - seed 12, 95
+     - ``!read_word[8]`` stuck at 1 in slot 1's low macro enable
+       (``nnd_sample_read.sv:61``)
+     - Invisible under the interface, Passes and Front-end port. The low
+       macro is read beside each high-macro read and its data is not
+       selected. No capture write shares those cycles, because a slot is
+       written only while CAPTURING and read only while FULL.
+   * - seed 13, 5
+     - bit 1 of slot 0's read countdown inverted (``nnd_sample_read.sv:44``)
+     - Invisible under the interface, Passes. The count then runs 11, 8, 5,
+       6, 7, 4, 1, 2, 3, 0, still ten cycles per word, and after reset it
+       settles at zero within two cycles while no read is running.
+   * - seed 5, 27; seed 9, 97
+     - the write data copy loaded on other ``axi_clk`` edges
+       (``nnd_axi_slave.sv:91``)
+     - Caught by ``crossing`` (write pairs across a weight load).
+   * - seed 9, 100
+     - ``arvalid`` stuck at 1 in the read take (``nnd_axi_slave.sv:68``)
+     - Caught by ``axi_reset`` (read withdrawn with the reset).
+
+The invisible verdicts were reached from the RTL, one by one. Sign-off's
+proof did not settle any of them within its minute, so they still count
+against the draws.
+
+In release 1.2, sign-off's default mutant draw on the patched RTL was the
+draw of release 1.1 and touched none of the limit logic. Draws with
+``--seed`` 2, 5, 9, 12 and 13 (``make mutant-draws``) mutate the queue and
+pass limits and layer two's bounds, and every one of those mutants is
+caught. The seed 12 mutant
 (``pass_start`` stuck in the queue write) changes only a command written
 in the cycle a pass starts, and it survived until the sweep above used
 limits that no other pass of the run uses.
-
-The same draws also leave survivors in the logic of release 1.1, which the
-locked bench does not catch and which were not analyzed one by one:
-
-- seed 2: ``word_end`` with ``phase == 4`` stuck at 1 in the capture, and
-  a lost reset of layer one's ``first``
-- seed 5: ``take_write`` inverted in the AXI slave, and a lost reset in the
-  window
-- seed 9: bit 21 of ``pass_count`` stuck at 0 (no run reaches it),
-  ``take_write`` stuck at 1, ``s_axi_arvalid`` stuck at 1 in the read
-  take, ``x_valid`` stuck at 0 in the datapath's busy, and a constant bit
-  of the extrinsic buffer's reset countdown
-- seed 12: ``read_word[8]`` stuck in a sample read's low enable, a
-  constant of the extrinsic buffer's ``loading``, and the datapath's busy
-  stuck at 0
-- seed 13: bit 1 of a sample read's countdown inverted, and ``|valid``
-  stuck at 0 in layer two's busy
 
 Not tested
 ----------
@@ -184,7 +532,8 @@ Not tested
 - Lost resets of ``pass_limit`` and ``queue_limit``. Both are written
   before they are read, so no port shows one.
 
-- ``PASSES`` wrapping at 2^32, which no short run reaches.
+- ``PASSES`` wrapping at 2^32, and the high bits of the pass count (seed 9
+  mutant 17), which no short run reaches.
 - ``llr_data`` and ``s_axi_rdata`` while their valid is low, which the
   specification leaves open.
 - The clear of a ``CAUSE`` bit racing a new event can only be checked from

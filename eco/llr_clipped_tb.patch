@@ -91,7 +91,7 @@
      if (!running.first && frames_complete.size() > 0) begin
        void'(frames_complete.pop_front());
        last_frame_free = cycle;
-@@ -838,12 +858,12 @@
+@@ -840,12 +860,12 @@
      case (request.address)
        IRQ_ENABLE:
          if (request.strobe[0]) begin
@@ -106,7 +106,7 @@
            irq_changed();
          end
        COMMAND: begin
-@@ -1015,13 +1035,13 @@
+@@ -1017,13 +1037,13 @@
      logic [31:0] data;
      logic [1:0] response;
      reg_read(CAUSE, data, response);
@@ -123,7 +123,7 @@
      cause_uncertain &= ~bits;
    endtask
  
-@@ -1446,7 +1466,7 @@
+@@ -1448,7 +1468,7 @@
      check_cause("after the workload");
      if (!irq)
        fail("irq low with PASS_DONE set and enabled");
@@ -132,7 +132,7 @@
      steps(IRQ_SETTLE + 4);
      if (irq)
        fail("irq high after CAUSE was cleared");
-@@ -1515,7 +1535,7 @@
+@@ -1517,7 +1537,7 @@
      for (int f = 0; f < PASS_COUNT; f++)
        random_frame(f);
      enable_ext();
@@ -141,7 +141,7 @@
  
      phase = "random";
      send_sector(0);
-@@ -1539,7 +1559,7 @@
+@@ -1541,7 +1561,7 @@
            fail("register read answered SLVERR");
        end
        if (next_random() % 2 == 0)
@@ -150,7 +150,7 @@
        if (p == 3) begin
          wait_passes(3);
          send_sector(2);
-@@ -2051,10 +2071,10 @@
+@@ -2053,10 +2073,10 @@
      write_okay(CTRL, 32'hFFFF_FFFF);
      read_check(CTRL, 1);
      write_okay(CTRL, 0);
@@ -163,7 +163,7 @@
      write_okay(WEIGHTS | 12'((4 * 12) << 5) | 12'h4, 32'hA5A5_A5A5, 4'b0101);
      read_check(WEIGHTS | 12'((4 * 12) << 5) | 12'h4, store_rows[4 * 12][63:32]);
      write_okay(12'hFFC, 32'h0BAD_F00D);
-@@ -2108,7 +2128,7 @@
+@@ -2110,7 +2130,7 @@
      check_cause("after a write to a queued set");
      if (!cause_pred[WEIGHT_CONFLICT])
        fail("bench did not expect WEIGHT_CONFLICT");
@@ -172,7 +172,7 @@
  
      // COMMAND acts whatever the byte strobes.
      phase = "command for a FREE slot";
-@@ -2125,7 +2145,7 @@
+@@ -2127,7 +2147,7 @@
        fail($sformatf("COMMAND with the queue full answered %0d", response));
      check_status("after a refused command");
      check_cause("after a refused command");
@@ -181,7 +181,7 @@
  
      phase = "sector start inside a sector";
      send_sector(3, 1000);
-@@ -2354,7 +2374,7 @@
+@@ -2356,7 +2376,7 @@
      end
      cause_uncertain[SECTOR_DROPPED] = 0;
      cause_pred[SECTOR_DROPPED] = 1;
@@ -190,7 +190,7 @@
      read_check(SECTORS, {16'(sectors_aborted), 16'(sectors_dropped)});
  
      // Weight store reads across a weight load, after resets released on both phases.
-@@ -2833,6 +2853,286 @@
+@@ -2835,6 +2855,286 @@
        fail("the commands did not reach both sides of the pass start");
    endtask
  
@@ -477,7 +477,7 @@
    task automatic run_limit();
      logic [1:0] response;
      int stopped_at;
-@@ -2937,6 +3237,7 @@
+@@ -2939,6 +3239,7 @@
      check_apart(6, 5, 0, POSITIONS - 1, "the command cleared by the reset");
  
      sweep_commands_at_start();

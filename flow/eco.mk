@@ -17,6 +17,42 @@ $(PATCHED)/applied: $(ECO_PATCHES) $(PATCHED_FROM)
 	for patch in $(ECO_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(PATCHED) < $$patch; done
 	touch $@
 
+# PATCHED BENCH ON THE RELEASED RTL
+# The testbench and model patches alone, over the RTL of design.json. The
+# patched bench must fail there, so the target passes only when some run
+# fails. Each failing run is listed with its failed check, at which the run
+# stops.
+BASE_BENCH   = $(SIGNOFF_OUT)/patched_bench_on_base
+BASE_RTL    := $(call design_list,files)
+BENCH_PATCHES = $(filter-out %_rtl.patch,$(ECO_PATCHES))
+
+.PHONY: patched-bench-fails
+
+patched-bench-fails: $(SIM_CELLS)
+	rm -rf $(BASE_BENCH)
+	mkdir -p $(BASE_BENCH)
+	cp -r tb model $(BASE_BENCH)/
+	for patch in $(BENCH_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(BASE_BENCH) < $$patch; done
+	$(VERILATOR) --binary --timing -j $(THREADS) --top-module $(BENCH_TOP) --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Mdir $(BASE_BENCH)/obj $(SIM_CELLS) $(BASE_RTL) \
+	  models/nnd_memory_trace.sv models/fakeram_256x128.sv models/fakeram7_64x256.sv \
+	  $(BASE_BENCH)/tb/nnd_tb_model.sv $(BASE_BENCH)/tb/nnd_tb.sv > $(BASE_BENCH)/build.log 2>&1 \
+	  || { tail -n 30 $(BASE_BENCH)/build.log; exit 1; }
+	failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BASE_BENCH)/$${run//[=+,]/_}.log; \
+	  $(BASE_BENCH)/obj/V$(BENCH_TOP) $${run//,/ } +period_ns=$(PERIOD_NS) > $$log 2>&1 || true; \
+	  if grep -v "^- " $$log | tail -n 1 | grep -qx "BENCH PASS"; then \
+	    echo "== $$run: passes"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "== $$run: fails"; \
+	    grep -E "BENCH FAIL" $$log | sed 's/ (clk cycle [0-9]*)$$//' | sort | uniq -c; \
+	  fi; \
+	done; \
+	echo "patched bench on the released RTL: $$failed runs fail"; \
+	[ $$failed -gt 0 ]
+
 ifneq ($(ECO_BASE),)
 
 $(RTL_FILES): $(PATCHED)/applied ;

@@ -739,6 +739,8 @@ module nnd_tb;
       fail("irq unknown");
       return;
     end
+    if (axi_reset_on && cycle >= axi_edge1 + AXI_RESET_GRACE && irq)
+      fail("irq high during an AXI reset");
     if (cycle <= irq_settle_until || core_reset_on || axi_reset_on || cycle <= axi_release_edge + IRQ_SETTLE
         || cycle <= core_release_edge + IRQ_SETTLE)
       return;
@@ -1937,7 +1939,7 @@ module nnd_tb;
       PROBE_OWN_SET: id = post_write(OWN_SET_WORD, ~store_rows[4 * 3][31:0]);
       PROBE_WRITE_PAIR: begin
         id = post_write(probe_address(offset), ~probe_value(offset));
-        paired_id = post_write(probe_address(offset + 1), ~probe_value(offset) ^ 32'h5A5A_0F0F);
+        paired_id = post_write(probe_address(offset + 1), ~probe_value(offset) ^ 32'h5A5A_0F0F, 4'b0101);
       end
       default: id = post_read(STATUS);
     endcase
@@ -2379,9 +2381,9 @@ module nnd_tb;
         steps(10);
       end
 
-      // Two weight writes posted together, so that the second one's data is
-      // on the bus while the first one waits for the store. Each word must
-      // read back as its own write left it.
+      // Two weight writes posted together, so that the second one's data and
+      // strobes are on the bus while the first one waits for the store. Each
+      // word must read back as its own write left it.
       pair_before = 0;
       pair_during = 0;
       pair_after = 0;
