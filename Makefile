@@ -13,7 +13,7 @@ THREADS     ?= 4
 # folder, layout and hand-off views, from the same RTL and scripts. The clock
 # periods are set once, in the configuration's mode vars, and exported here
 # for the constraints, the flow and the testbench.
-LEVELS       = nnd nnd_1250
+LEVELS       = nnd nnd_1250 nnd_eco2 nnd_1250_eco2
 LEVEL       ?= nnd
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 BUILD        = build/$(LEVEL)

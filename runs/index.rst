@@ -206,6 +206,33 @@ tree and propagated clocks after it. Area is the standard-cell area without fill
      - 0
      - 0
      - 3,772
+   * - 16 release 1.3, ``nnd`` and ``nnd_1250``
+     - 67932a0
+     - sign-off with ``--release``, SIGNOFF PASS, spare cells
+     - +27.4 / +14.0
+     - 0
+     - +2.3 / +5.2
+     - 0
+     - 0
+     - 3,724 / 3,803
+   * - 16 ECO 2, ``nnd_eco2`` (third attempt)
+     - 99b71e8
+     - metal-only ECO, sign-off FAIL (slew, gate-level bench)
+     - -8.5 (flow), sign-off slack passes
+     -
+     - +0.6
+     - 0
+     -
+     - unchanged
+   * - 16 ECO 2, ``nnd_1250_eco2`` (third attempt)
+     - 99b71e8
+     - metal-only ECO, flow timing only
+     - -102.3 (flow)
+     - -336.4
+     - +6.5
+     - 0
+     -
+     - unchanged
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``03_backend_bringup.rst``, ``04_first_signoff.rst``,
@@ -213,7 +240,7 @@ Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``07_signoff_after_bench.rst``, ``08_signoff_new_limits.rst``,
 ``09_closed_layout.rst``, ``10_release.rst``, ``11_grade_endpoints.rst``,
 ``12_grade_mapping.rst``, ``13_release_1_1.rst``, ``14_eco1_attempts.rst``,
-``15_release_1_2.rst``.
+``15_release_1_2.rst``, ``16_release_1_3.rst``.
 ``signoff.csv`` holds the figures of the last recorded sign-off of each
-level (``nnd``, ``nnd_1250``, ``nnd_eco1`` and ``nnd_1250_eco1``), which
+level (``nnd`` and ``nnd_1250``; the ECO 2 levels are not signed off), which
 sign-off's ``record`` check compares against.
