@@ -120,7 +120,11 @@ folder (whose base DEFs equal this run's), not in the run itself.
    setup and five slew misses.
 
 Sign-off of ``nnd_eco2`` on the third attempt (``build/signoff/nnd_eco2``
-and ``eco2_check``, commit 99b71e8 with the bench of b9c9764):
+and ``eco2_check``, commit 99b71e8's layout with the bench of b9c9764)
+ended ``SIGNOFF OPEN nnd_eco2 (not signed off): 25 passed; open: gatesim,
+equiv, rtl, electrical, record``, with setup +22.2 ps, hold +1.9 ps,
+59.5 mW, and 0 cells added, removed, resized or moved and 77 nets
+rerouted (goals 10 of 10):
 
 ::
 
