@@ -277,8 +277,9 @@ their plusargs (``+test=NAME``).
        selects and the ``CAUSE`` clear strobe as named nets, and the cone
        copy stops at base nets that the patched netlist shares. The new
        paths' slack is projected at 800 ps before the first layout.
-     - the ECO's edit list (gates by spare type) and projection, and
-       sign-off ``slack`` on ``nnd_1250_eco2`` (run 16)
+     - the ECO's edit list (gates by spare type) and projection (run 16).
+       Open: the cut reaches the address registers where ``cause_write``
+       runs on M6, and ``nnd_1250_eco2`` misses setup by 102.3 ps
    * - V2
      - A pass's first LLR comes about 20 cycles after the previous
        ``PASS_DONE``. With ``CAUSE[6]`` set at once, the early clips of
@@ -288,7 +289,8 @@ their plusargs (``+test=NAME``).
      - A per-pass flag beside layer two, copied into ``CAUSE[6]`` on the
        edge of that pass's ``PASS_DONE``.
      - the patched bench's case in which only the next pass's first LLRs
-       are bounded, with ``CAUSE`` read at several delays (run 16)
+       are bounded, with ``CAUSE`` read at nine delays, passing on the
+       patched RTL (``make ci-patched-bench LEVEL=nnd_eco2``)
    * - V3
      - The stitch sorts scan flops by the clock port that their clock net
        leads to, so a spare flop whose clock is joined only at clock tree
@@ -300,7 +302,8 @@ their plusargs (``+test=NAME``).
        port net, scan enable on ``scan_en`` and data tied, fixed but not
        dont_touch. Only the spare gates are dont_touch.
      - the scan shift simulation through every chain and the chain balance
-       in the floorplan check on both grades (run 16)
+       in the floorplan check on both grades (run 16, 582 flops in each of
+       chains 1 to 7)
    * - V4
      - An open output pin gets no access point, so base Metal2 wires may
        run over it. ECO 1 rerouted 109 covering nets at 909 ps, and a
@@ -311,8 +314,8 @@ their plusargs (``+test=NAME``).
        output, which the ECO removes for the spares it uses. The used
        groups' tie nets count in the nets-rerouted bound, and the edit
        checks that no held net covers a chosen spare.
-     - sign-off ``frozen`` with the kept layers and the nets-rerouted goal
-       on both ECO 2 levels (run 16)
+     - sign-off ``frozen`` with the kept layers (16 of 16) and the
+       nets-rerouted goal (77 of at most 120) on ``nnd_eco2`` (run 16)
    * - V5
      - The workload's expected LLRs hold about 800 saturated values, so
        after it ``CAUSE`` reads 0x41 and a check of bits 31:6 fails, and
@@ -325,4 +328,4 @@ their plusargs (``+test=NAME``).
        flag, and its reserved-bit checks cover bits 31:7. Each changed
        check is listed.
      - every run of the patched bench on the patched RTL, and the list of
-       changed checks in the verification notes (run 16)
+       changed checks in the verification notes
