@@ -8,7 +8,9 @@ output and input port. A register is changed when its next state differs
 between them on any pattern, or when it is new. The patched netlist's fan-in
 cone of each such register is cut where a net has the same function in the
 base, and the cone between is written as a module of its own (CONE.v), whose
-ports PORTS.tsv ties to pins of the base layout. With --avoid, no cut is
+ports PORTS.tsv ties to pins of the base layout. The patterns only propose
+cuts: each is taken once an SMT solver (z3) proves it for every value of the
+registers and ports, and a changed register's or-ed terms likewise. With --avoid, no cut is
 made on a net that BASE.def routes on M6 or above where another net of the
 same function will do, since a metal-only patch leaves those layers alone.
 """
@@ -17,6 +19,7 @@ import gzip
 import hashlib
 import random
 import re
+import subprocess
 import sys
 
 # Each block of patterns draws its ones at its own rate, so that rare
@@ -31,6 +34,9 @@ MASK = (1 << PATTERNS) - 1
 # only bounded, not matched, so rarer nets (register selects) may serve.
 LEAST_EACH_WAY = 64
 LEAST_EACH_WAY_TERM = 8
+
+# Candidates of one function that are put to the solver for one patched net.
+CANDIDATES_TRIED = 8
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|fakeram)")
 GENERATED = re.compile(r"^(_\d+_|net\d+)$")
@@ -90,6 +96,185 @@ def verilog_expression(function, nets):
     expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
     expression = re.sub(r"\b([A-Z][A-Z0-9]*)\b", lambda match: nets[match.group(1)], expression)
     return expression.replace("MASK", "1'b1")
+
+
+# FORMAL CHECK
+# A cut found on the patterns is taken only once the solver proves it, since
+# rare decodes (a register's write select) can match another net on every
+# pattern drawn. Register outputs and ports of the two netlists, named alike,
+# are the free inputs, so a proof holds for every state, reachable or not.
+# The solver's resource limit is fixed, so a run repeats exactly; a query
+# that runs out of it is no proof.
+RLIMIT = 20000000
+SOLVER = ["z3", "-in", "-smt2"]
+
+
+def smt_expression(function, operands):
+    """Liberty function (!, *, + and ^, in brackets) in SMT-LIB form."""
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[!*+^()']|\S", function)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            result = f"(not {primary()})"
+        elif token == "(":
+            result = either()
+            if take() != ")":
+                raise SystemExit(f"unparsed Liberty function '{function}'")
+        elif token in ("0", "1"):
+            result = "true" if token == "1" else "false"
+        elif re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", token):
+            if token not in operands:
+                raise SystemExit(f"Liberty function '{function}' names an unknown pin {token}")
+            result = operands[token]
+        else:
+            raise SystemExit(f"unparsed Liberty function '{function}'")
+        while peek() == "'":
+            take()
+            result = f"(not {result})"
+        return result
+
+    def product():
+        terms = [primary()]
+        while peek() not in (None, "+", "^", ")"):
+            if peek() == "*":
+                take()
+            terms.append(primary())
+        return terms[0] if len(terms) == 1 else f"(and {' '.join(terms)})"
+
+    def exclusive():
+        terms = [product()]
+        while peek() == "^":
+            take()
+            terms.append(product())
+        result = terms[0]
+        for term in terms[1:]:
+            result = f"(xor {result} {term})"
+        return result
+
+    def either():
+        terms = [exclusive()]
+        while peek() == "+":
+            take()
+            terms.append(exclusive())
+        return terms[0] if len(terms) == 1 else f"(or {' '.join(terms)})"
+
+    result = either()
+    if peek() is not None:
+        raise SystemExit(f"unparsed Liberty function '{function}'")
+    return result
+
+
+def symbol(text):
+    return "|" + text.replace("|", "_").replace("\\", "_") + "|"
+
+
+class Prover:
+    """Combinational equivalence of nets of two netlists by an SMT solver."""
+
+    def __init__(self, netlists):
+        self.netlists = netlists
+        self.defined = set()
+        self.counts = {"proved": 0, "refuted": 0, "undecided": 0}
+        try:
+            self.process = subprocess.Popen(SOLVER, stdin=subprocess.PIPE, stdout=subprocess.PIPE,
+                                            text=True, bufsize=1)
+        except OSError as error:
+            raise SystemExit(f"the solver does not start: {error}")
+        self.send(f"(set-option :print-success false)\n(set-option :rlimit {RLIMIT})")
+
+    def send(self, text):
+        self.process.stdin.write(text + "\n")
+        self.process.stdin.flush()
+
+    def term(self, tag, net):
+        """Defines a net of netlist TAG and what it reads; returns its term."""
+        netlist = self.netlists[tag]
+        stack = [net]
+        lines = []
+        while stack:
+            current = stack[-1]
+            if current in ("1'b0", "1'b1"):
+                stack.pop()
+                continue
+            key = (tag, current)
+            if key in self.defined:
+                stack.pop()
+                continue
+            kind, name, pin = netlist.driver.get(current, (None, None, None))
+            if kind is None:
+                raise SystemExit(f"{netlist.path}: net {current} has no driver")
+            if kind == "port":
+                shared = f"port {name}"
+            elif kind == "cell" and netlist.is_boundary(name):
+                shared = f"cell {name} {pin}"
+            else:
+                shared = None
+            if shared is not None:
+                if ("shared", shared) not in self.defined:
+                    lines.append(f"(declare-const {symbol(shared)} Bool)")
+                    self.defined.add(("shared", shared))
+                lines.append(f"(define-fun {symbol(tag + ' ' + current)} () Bool {symbol(shared)})")
+            elif kind == "alias":
+                if name not in ("1'b0", "1'b1") and (tag, name) not in self.defined:
+                    stack.append(name)
+                    continue
+                lines.append(f"(define-fun {symbol(tag + ' ' + current)} () Bool {self.reference(tag, name)})")
+            else:
+                inputs = netlist.inputs(name)
+                missing = [input_net for input_net in inputs.values()
+                           if input_net not in ("1'b0", "1'b1") and (tag, input_net) not in self.defined]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                master = netlist.instances[name][0]
+                function = netlist.functions.get(master, {}).get(pin)
+                if function is None:
+                    raise SystemExit(f"no Liberty function for {master} pin {pin}")
+                operands = {input_pin: self.reference(tag, input_net) for input_pin, input_net in inputs.items()}
+                lines.append(f"(define-fun {symbol(tag + ' ' + current)} () Bool "
+                             f"{smt_expression(function, operands)})")
+            self.defined.add(key)
+            stack.pop()
+        if lines:
+            self.send("\n".join(lines))
+        return self.reference(tag, net)
+
+    @staticmethod
+    def reference(tag, net):
+        if net in ("1'b0", "1'b1"):
+            return "true" if net == "1'b1" else "false"
+        return symbol(tag + " " + net)
+
+    def equal(self, first, second, assumptions=()):
+        """True only when the solver proves two terms equal, under the
+        assumptions given."""
+        assumed = "".join(f"(assert {assumption})\n" for assumption in assumptions)
+        self.send(f"(push)\n{assumed}(assert (not (= {first} {second})))\n(check-sat)\n(pop)")
+        answer = self.process.stdout.readline().strip()
+        if answer == "unsat":
+            self.counts["proved"] += 1
+            return True
+        if answer == "sat":
+            self.counts["refuted"] += 1
+            return False
+        if answer == "unknown":
+            self.counts["undecided"] += 1
+            return False
+        raise SystemExit(f"the solver answered '{answer}'")
+
+    def same_net(self, patched_net, base_net, inverted=False):
+        first = self.term("patched", patched_net)
+        second = self.term("base", base_net)
+        return self.equal(first, f"(not {second})" if inverted else second)
 
 
 def pattern_of(text):
@@ -331,7 +516,7 @@ def new_support(netlist, net, new):
     return sorted(found)
 
 
-def delta_patch(base, patched, register, new, functions):
+def delta_patch(base, patched, register, new, functions, prover):
     """A changed register's next state as its old D net or-ed with terms.
 
     Where the new registers alone make the difference, the next state is
@@ -352,22 +537,46 @@ def delta_patch(base, patched, register, new, functions):
 
     if with_active(()) != old:
         return None
+    target_term = prover.term("patched", target_net)
+    old_term = prover.term("base", old_net)
+    output_terms = {name: prover.term("patched", outputs[name]) for name in support}
+
+    def source_literal(source):
+        source_kind, source_name, source_pin, inverted = source
+        net = source_name if source_kind == "port" else base.instances[source_name][1][source_pin]
+        literal = prover.term("base", net)
+        return f"(not {literal})" if inverted else literal
+
+    def proved(subset, sources_list):
+        """The solver's proof that, with the new registers of SUBSET set and
+        the others clear, the next state is the old one or-ed with the
+        given terms' base nets."""
+        assumptions = [f"(= {output_terms[name]} {'false' if name in subset else 'true'})" for name in support]
+        products = [f"(and {' '.join(source_literal(source) for source in sources)})" for sources in sources_list]
+        form = f"(or {old_term} {' '.join(products)})" if products else old_term
+        return prover.equal(target_term, form, assumptions)
+
+    if not proved((), []):
+        return None
     terms = []
     subsets = [tuple(name for bit, name in enumerate(support) if mask >> bit & 1) for mask in range(1, 1 << len(support))]
     for subset in sorted(subsets, key=len):
         value = with_active(subset)
         covered = 0
-        for names, _, g_value in terms:
+        covering = []
+        for names, sources, g_value in terms:
             if set(names) <= set(subset):
                 covered |= g_value
+                covering.append(sources)
         need = value & ~old & ~covered & MASK
-        if not need:
+        if not need and proved(subset, covering):
             continue
         upper = value | old
         # One base net, else a named net (a hook or register) and a second
-        # base net. Of several that fit, the one with the fewest ones is
-        # taken, since a term that only just covers the need is the likeliest
-        # to be the designed one and not a chance fit of the patterns.
+        # base net. Of several that fit, those with the fewest ones are
+        # tried first, since a term that only just covers the need is the
+        # likeliest to be the designed one and not a chance fit of the
+        # patterns; the first that the solver proves is taken.
         supersets = [(g_value, source, named) for g_value, source, named in functions if need & ~g_value & MASK == 0]
         fits = [(bin(g_value).count("1"), (source,), g_value) for g_value, source, named in supersets
                 if g_value & ~upper & MASK == 0]
@@ -381,20 +590,14 @@ def delta_patch(base, patched, register, new, functions):
                         fits.append((bin(both).count("1"), (first, second), both))
                 if fits:
                     break
-        if not fits:
+        found = None
+        for _, sources, g_value in sorted(fits, key=lambda fit: fit[0])[:CANDIDATES_TRIED]:
+            if proved(subset, covering + [sources]):
+                found = (sources, g_value)
+                break
+        if not found:
             return None
-        found = min(fits, key=lambda fit: fit[0])[1:]
         terms.append((subset, found[0], found[1]))
-
-    # The or of the terms must give the patched next state on every pattern.
-    result = old
-    for names, _, g_value in terms:
-        term = g_value
-        for name in names:
-            term &= ~patched.value(outputs[name]) & MASK
-        result |= term
-    if result != target:
-        return None
     return old_net, terms
 
 
@@ -439,25 +642,53 @@ def main(argv):
         raise SystemExit(f"registers removed by the patch: {removed[:10]}")
 
     # BASE FUNCTIONS
-    # Every net of the base that a gate drives, by its function. Of nets
-    # with one function the one fewest gates from the registers is taken,
-    # and a named net before a made-up one, so that a hook wins over a gate
-    # that happens to match it and no long path that is logically idle
-    # comes into the patch.
+    # Every net of the base that a gate drives, by its function. Candidates
+    # of one function are tried in order: nets not routed above M5 first
+    # (with --avoid), then those fewest gates from the registers, and a
+    # named net before a made-up one, so that a hook wins over a gate that
+    # happens to match it and no long path that is logically idle comes
+    # into the patch. A named net of the base is also a candidate for the
+    # patched net of the same name whatever its patterns, as a hook's name
+    # and a proof together identify it.
     by_value = {}
-    for net in sorted(base.driver, key=lambda net: (base.depth(net), bool(GENERATED.match(net)), net)):
+    by_name = {}
+    order = sorted(base.driver, key=lambda net: (net in avoid, base.depth(net), bool(GENERATED.match(net)), net))
+    for net in order:
         kind, name, pin = base.driver[net]
         if kind != "cell" or base.is_boundary(name):
             continue
-        if net in avoid:
-            continue
+        if not GENERATED.match(net):
+            by_name[net] = (name, pin, net)
         value = base.value(net)
         ones = bin(value).count("1")
         # A named net (a hook) may be rare, such as a register's write
         # select, since its name and function together identify it.
         least = LEAST_EACH_WAY if GENERATED.match(net) else LEAST_EACH_WAY_TERM
         if least <= ones <= PATTERNS - least:
-            by_value.setdefault(value, (name, pin, net))
+            by_value.setdefault(value, []).append((name, pin, net))
+
+    prover = Prover({"base": base, "patched": patched})
+
+    def find_cut(net, inverses_too=True):
+        """The first candidate base net proved equal to a patched net (or,
+        where INVERSES_TOO, to its complement): ((cell, pin, net), inverted)."""
+        value = patched.value(net)
+        candidates = []
+        if net in by_name:
+            candidates.append((by_name[net], False))
+        candidates += [(candidate, False) for candidate in by_value.get(value, [])]
+        if inverses_too:
+            candidates += [(candidate, True) for candidate in by_value.get(~value & MASK, [])]
+        tried = set()
+        for candidate, inverted in candidates:
+            if (candidate, inverted) in tried:
+                continue
+            tried.add((candidate, inverted))
+            if len(tried) > CANDIDATES_TRIED:
+                break
+            if prover.same_net(net, candidate[2], inverted):
+                return candidate, inverted
+        return None
 
     # DELTAS
     # A changed register whose next state only gains ones from the new
@@ -478,7 +709,7 @@ def main(argv):
         base_functions.append((~value & MASK, source + (True,), named))
     deltas = {}
     for name in changed:
-        delta = delta_patch(base, patched, name, new, base_functions)
+        delta = delta_patch(base, patched, name, new, base_functions, prover)
         if delta:
             deltas[name] = delta
 
@@ -507,24 +738,23 @@ def main(argv):
                 cuts[net] = ("new", name, pin, "-")
             elif name not in base.instances:
                 raise SystemExit(f"cone reaches {name}, which the base lacks")
-            elif base.instances[name][1].get(pin) in avoid and patched.value(net) in by_value:
-                base_name, base_pin, base_net = by_value[patched.value(net)]
+            elif base.instances[name][1].get(pin) in avoid and find_cut(net, inverses_too=False):
+                (base_name, base_pin, base_net), _ = find_cut(net, inverses_too=False)
                 cuts[net] = ("cell", base_name, base_pin, base_net)
             else:
                 cuts[net] = ("cell", name, pin, "-")
             continue
-        value = patched.value(net)
-        if value in by_value:
-            base_name, base_pin, base_net = by_value[value]
-            cuts[net] = ("cell", base_name, base_pin, base_net)
-            continue
-        # The complement of a base net is cut there too, behind an inverter
-        # of the cone, so that a select that the patched netlist inverts
-        # is still read from the base's hook.
-        if (~value & MASK) in by_value:
-            base_name, base_pin, base_net = by_value[~value & MASK]
-            cuts[f"inverse {net}"] = ("cell", base_name, base_pin, base_net)
-            inverses[net] = f"inverse {net}"
+        found = find_cut(net)
+        if found:
+            (base_name, base_pin, base_net), inverted = found
+            if not inverted:
+                cuts[net] = ("cell", base_name, base_pin, base_net)
+            else:
+                # The complement of a base net is cut there too, behind an
+                # inverter of the cone, so that a select that the patched
+                # netlist inverts is still read from the base's hook.
+                cuts[f"inverse {net}"] = ("cell", base_name, base_pin, base_net)
+                inverses[net] = f"inverse {net}"
             continue
         gates.append(name)
         stack.extend(patched.inputs(name).values())
@@ -559,8 +789,8 @@ def main(argv):
                         cuts[net_in] = ("port", driver_in, "-", "-")
                     elif patched.is_boundary(driver_in):
                         cuts[net_in] = ("cell", driver_in, pin_in, "-")
-                    elif value in by_value:
-                        base_name, base_pin, base_net = by_value[value]
+                    elif find_cut(net_in, inverses_too=False):
+                        (base_name, base_pin, base_net), _ = find_cut(net_in, inverses_too=False)
                         cuts[net_in] = ("cell", base_name, base_pin, base_net)
                     else:
                         gates.append(driver_in)
@@ -663,6 +893,8 @@ def main(argv):
 
     print(f"cones: {PATTERNS} patterns, {len(changed)} changed and {len(new)} new registers, "
           f"{len(set(gates))} gates, {len(by_pin)} cuts")
+    print(f"solver: {prover.counts['proved']} cuts and forms proved, {prover.counts['refuted']} refuted, "
+          f"{prover.counts['undecided']} undecided (taken as refuted)")
     for name in changed:
         if name in deltas:
             old_net, terms = deltas[name]
