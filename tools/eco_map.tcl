@@ -9,7 +9,10 @@ unset_dont_use $::env(SPARE_TYPES)
 set_port_buffer -none
 
 # DESIGN
+# The cut ports' input delays are the base's arrivals, so the mapping puts
+# the late cuts nearest the registers.
 read_rtl -top eco_cone $::env(CONE)
+read_sdc $::env(MAP_SDC)
 
 # BUILD
 synthesize -goal speed -effort high
