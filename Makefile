@@ -247,7 +247,7 @@ ci-early: $(if $(ECO_BASE),$(BUILD)/10_edit.def,$(BUILD)/6_dplace.def)
 # is also the release verdict.
 SIGNOFF_FROM_CLEAN ?= 1
 SIGNOFF_RELEASE  ?= 1
-SIGNOFF_BUILD    = synth $(if $(ECO_BASE),eco2-edit eco2-route eco2-repair, \
+SIGNOFF_BUILD    = synth $(if $(ECO_BASE),eco2-edit eco2-route eco2-buffer eco2-repair, \
                    floorplan scan gplace spares stitch place cts route $(if $(filter 1,$(ECO)),eco)) final gds
 SIGNOFF_CHECKS   = signoff-command handoff scan-sim xcheck reports check-floorplan check-slices test-backend-checks \
                    $(if $(ECO_BASE),equiv-final)

@@ -13,7 +13,7 @@ BACKEND_COMMON = flow/corners.tcl flow/constraints.tcl flow/scan_enable.tcl flow
 # ECO=1 puts the ECO round between routing and the final database. It is off
 # unless the routed design has violations left to mend.
 ECO         ?= 0
-FINAL_FROM   = $(if $(ECO_BASE),$(BUILD)/12_repair.odb,$(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB)))
+FINAL_FROM   = $(if $(ECO_BASE),$(BUILD)/13_repair.odb,$(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB)))
 
 .PHONY: cts route eco final gds reports endpoints limit-endpoints test-backend-checks picture
 

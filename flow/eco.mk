@@ -61,15 +61,18 @@ BASE_BUILD   = build/$(ECO_BASE)
 BASE_DB      = $(BASE_BUILD)/final.odb
 EDIT_DB      = $(BUILD)/10_edit.odb
 ECO_ROUTE_DB = $(BUILD)/11_route.odb
-REPAIR_DB    = $(BUILD)/12_repair.odb
+BUFFER_DB    = $(BUILD)/12_buffer.odb
+REROUTE_DB   = $(BUILD)/12_reroute.odb
+REPAIR_DB    = $(BUILD)/13_repair.odb
 ECO_COMMON   = flow/corners.tcl flow/constraints.tcl flow/scan_enable.tcl \
                flow/timing_summary.tcl flow/via_resistance.tcl
 
-.PHONY: eco2 eco2-edit eco2-route eco2-repair
+.PHONY: eco2 eco2-edit eco2-route eco2-buffer eco2-repair
 
 eco2: $(REPAIR_DB)
 eco2-edit: $(EDIT_DB)
 eco2-route: $(ECO_ROUTE_DB)
+eco2-buffer: $(REROUTE_DB)
 eco2-repair: $(REPAIR_DB)
 
 # The base level is built by its own make when its layout is missing.
@@ -78,15 +81,16 @@ $(BASE_DB) $(BASE_BUILD)/final.def $(BASE_BUILD)/final.v $(BASE_BUILD)/3_scan.od
 
 # ECO 2 EDIT
 # The changed registers' cones of the patched netlist, cut at nets that the
-# base layout has, are mapped onto the spare cells' types and bound to free
-# spares. The base's chain list and slice slots stand, as no flop is added.
+# base layout has, are mapped onto the spare cells' types, with the cuts'
+# arrivals in the base as input delays, and bound to free spares. The base's chain list and slice slots stand, as no flop is added.
 ECO_WORK     = $(BUILD)/eco_work
 
 # A group holds two each of INV, NAND2 and NOR2 and one of the other gates,
 # so the cone maps onto the first three, one BUF, AO22 and OAI21 only. With
 # AND2 and OR2 as well, ten AND2 of one cone took ten groups across the die.
 SPARE_MAP_CELLS = INVx1 BUFx2 NAND2x1 NOR2x1 AO22x1 OAI21x1
-EDIT_SCRIPTS = flow/eco.mk flow/eco_cones.py flow/eco2_places.tcl tools/eco_map.tcl flow/eco2_bind.py flow/eco2_edit.tcl
+EDIT_SCRIPTS = flow/eco.mk flow/eco_cones.py flow/eco2_places.tcl flow/eco2_cone_sdc.py tools/eco_map.tcl \
+               flow/eco2_bind.py flow/eco2_edit.tcl
 
 $(EDIT_DB): export EDITS = $(REPORTS)/eco2_edits.tsv
 $(EDIT_DB): export PROJECTION = $(REPORTS)/eco2_projection.txt
@@ -98,7 +102,8 @@ $(EDIT_DB): $(BASE_DB) $(BASE_BUILD)/final.def $(BASE_BUILD)/final.v $(NETLIST) 
 	  --avoid $(BASE_BUILD)/final.def $(LIB_SS) $(LEF_CELLS) $(LEF_MACROS) > $(REPORTS)/eco2_cones.txt
 	IN_DB=$< BASE_SPEF=$(BASE_BUILD)/final.spef PLACES=$(ECO_WORK)/places.tsv PORTS=$(REPORTS)/eco2_ports.tsv \
 	  $(PNR_RUN) flow/eco2_places.tcl > $(LOGS)/eco2_places.log 2>&1 || { tail -n 30 $(LOGS)/eco2_places.log; exit 1; }
-	CONE=$(ECO_WORK)/cone.v MAPPED=$(ECO_WORK)/cone_mapped.v \
+	python3 flow/eco2_cone_sdc.py $(ECO_WORK)/places.tsv $(REPORTS)/eco2_ports.tsv $(CLK_PERIOD_PS) $(ECO_WORK)/cone.sdc
+	CONE=$(ECO_WORK)/cone.v MAP_SDC=$(ECO_WORK)/cone.sdc MAPPED=$(ECO_WORK)/cone_mapped.v \
 	  SPARE_TYPES="$(addsuffix _ASAP7_75t_R,$(SPARE_MAP_CELLS))" \
 	  $(SPARE_MAP_RUN) > $(REPORTS)/eco2_map.txt 2>&1 || { tail -n 30 $(REPORTS)/eco2_map.txt; exit 1; }
 	python3 flow/eco2_bind.py $(ECO_WORK)/places.tsv $(REPORTS)/eco2_ports.tsv $(ECO_WORK)/cone_mapped.v $(EDITS) \
@@ -112,7 +117,9 @@ ECO_ROUTE_SCRIPTS = flow/eco_route.tcl flow/eco_route_scratch.tcl flow/eco_route
 
 # Routes the nets listed in $(2) of database $(1) whole, those over the new
 # cells listed in $(3) too, and a branch to the new pins of each net listed
-# in $(4), into the database $@.
+# in $(4), into the database $@. Where the router finds no access to an old
+# pin that anchors a branch (the net's held wires may shut it in), the
+# scratch route runs again with that pin barred as an anchor.
 define route_patch
 	mkdir -p $(ECO_WORK) $(LOGS) $(REPORTS); \
 	start=$$(date +%s); \
@@ -122,7 +129,15 @@ define route_patch
 	  ROUTED_DEF=$(ECO_WORK)/$${stage}_scratch.def SPLICED_DEF=$(ECO_WORK)/$${stage}_spliced.def; \
 	log=$(LOGS)/$$stage; \
 	ROUTE_NETS=$(2) IN_DB=$(1) $(PNR_RUN) flow/eco_route.tcl > $$log.log 2>&1 || { tail -n 30 $$log.log; exit 1; }; \
-	ROUTE_NETS=$$ROUTED_NETS $(PNR_RUN) flow/eco_route_scratch.tcl > $${log}_scratch.log 2>&1 || { tail -n 30 $${log}_scratch.log; exit 1; }; \
+	export NO_ACCESS=$(ECO_WORK)/$${stage}_no_access.txt; \
+	: > $$NO_ACCESS; \
+	for try in 1 2 3 4; do \
+	  if ROUTE_NETS=$$ROUTED_NETS $(PNR_RUN) flow/eco_route_scratch.tcl > $${log}_scratch.log 2>&1; then break; fi; \
+	  pin=$$(grep -o "No access point for [^ ]*" $${log}_scratch.log | head -n 1 | cut -d" " -f5); \
+	  if [ -z "$$pin" ] || grep -qxF "$$pin" $$NO_ACCESS || [ $$try = 4 ]; then tail -n 30 $${log}_scratch.log; exit 1; fi; \
+	  echo "$$pin" >> $$NO_ACCESS; \
+	  echo "eco route: no access to $$pin, so a branch is anchored elsewhere"; \
+	done; \
 	python3 flow/eco_route_splice.py $$UNROUTED_DEF $$ROUTED_DEF $$ROUTED_NETS $$SPLICED_DEF $(if $(4),$$ANCHORS); \
 	OUT_DB=$@ $(PNR_RUN) flow/eco_route_load.tcl > $${log}_load.log 2>&1 || { tail -n 30 $${log}_load.log; exit 1; }; \
 	echo "$$stage $$(( $$(date +%s) - start )) s" >> $(REPORTS)/stage_times.txt
@@ -136,10 +151,23 @@ $(ECO_ROUTE_DB): $(EDIT_DB) $(ECO_ROUTE_SCRIPTS)
 	$(call route_patch,$<,$(REPORTS)/eco2_nets_whole.txt,,$(REPORTS)/eco2_nets_branch.txt)
 
 # ECO 2 REPAIR
-# The whole design is timed at SS and FF on extracted wires. A miss is
-# mended with free spare buffers and inverters alone, whose nets are routed
-# as the patch's were.
-$(REPAIR_DB): $(ECO_ROUTE_DB) flow/eco2_repair.tcl $(ECO_COMMON)
+# The routed patch is timed at SS on extracted wires. A patch net over the
+# slew limit gets a free spare buffer beside its driver, and the nets that
+# this changes are routed as the patch's were. The whole design is then
+# timed at SS and FF, and what is left is reported.
+$(BUFFER_DB): export PLACES = $(ECO_WORK)/places.tsv
+$(BUFFER_DB): $(ECO_ROUTE_DB) flow/eco2_buffer.tcl $(ECO_COMMON)
+	$(call run_stage,flow/eco2_buffer.tcl,$<)
+
+$(REROUTE_DB): export ROUTE_TOP = M5
+$(REROUTE_DB): $(BUFFER_DB) $(ECO_ROUTE_SCRIPTS)
+	if [ -s $(REPORTS)/eco2_buffer_nets.txt ]; then \
+	  $(call route_patch,$<,$(REPORTS)/eco2_buffer_nets.txt,,); \
+	else \
+	  cp $< $@ && cp $(<:.odb=.def) $(@:.odb=.def) && : > $(REPORTS)/12_reroute_nets.txt; \
+	fi
+
+$(REPAIR_DB): $(REROUTE_DB) flow/eco2_repair.tcl $(ECO_COMMON)
 	$(call run_stage,flow/eco2_repair.tcl,$<)
 
 endif
@@ -151,8 +179,8 @@ ifneq ($(ECO_BASE),)
 eco-boxes: $(REPORTS)/eco_boxes.tsv
 
 $(REPORTS)/eco_boxes.tsv: $(FINAL_DB) flow/eco_boxes.tcl
-	IN_DB=$< OUT_BOXES=$@ CELL_LISTS="$(REPORTS)/eco2_used.txt" \
-	  NET_LISTS="$(REPORTS)/11_route_nets.txt" \
+	IN_DB=$< OUT_BOXES=$@ CELL_LISTS="$(REPORTS)/eco2_used.txt $(REPORTS)/eco2_buffer_used.txt" \
+	  NET_LISTS="$(REPORTS)/11_route_nets.txt $(REPORTS)/12_reroute_nets.txt" \
 	  $(PNR_RUN) flow/eco_boxes.tcl > $(LOGS)/eco_boxes.log 2>&1 || { tail -n 20 $(LOGS)/eco_boxes.log; exit 1; }
 endif
 

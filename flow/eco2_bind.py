@@ -21,17 +21,20 @@ SPARE_FLOP = "SDFHx1_ASAP7_75t_R"
 LONG_NET_UM = 6.0
 
 # Delay model of the binding, from the base's timing on extracted wires at
-# SS: a spare x1 gate takes about 45 ps and 1 ps per micron of its net;
-# the clock reaches the flops about 150 ps after its edge, net of setup and
-# uncertainty.
+# SS: a spare x1 gate takes about 45 ps; the clock reaches the flops about
+# 150 ps after its edge, net of setup and uncertainty. A net costs 3 ps a
+# micron, its driver's delay and the slower edge at its loads together: on
+# the routed patch of the 800 ps grade, a 50 um branch of the base's
+# AND2x2 on cause_write added 83 ps there and 68 ps in the spare NAND2x1
+# behind it.
 PERIOD_PS = float(os.environ.get("CLK_PERIOD_PS", "800"))
 CAPTURE_PS = 150.0
 MARGIN_PS = 80.0
 STAGE_PS = 45.0
-STAGE_PS_PER_UM = 1.0
-CUT_PS_PER_UM = 1.0
+STAGE_PS_PER_UM = 3.0
+CUT_PS_PER_UM = 3.0
 FLOP_PS = 400.0
-LATE_WEIGHT = 20.0
+LATE_WEIGHT = 200.0
 
 
 def read_table(path):
@@ -66,6 +69,7 @@ def main(argv):
             arrivals[row["name"]] = float(row["arrival_ps"])
     free = collections.defaultdict(list)
     spare_places = {}
+    spare_key = {}
     covered = 0
     for row in places:
         if row["kind"] != "spare":
@@ -76,6 +80,7 @@ def main(argv):
         key = row["cell"] if row["cell"] != SPARE_FLOP else (row["cell"], row["clock"])
         free[key].append(row["name"])
         spare_places[row["name"]] = (float(row["x_um"]), float(row["y_um"]))
+        spare_key[row["name"]] = key
 
     # ITEMS
     # Gates of the mapped cone, and a flop for each new register.
@@ -91,6 +96,36 @@ def main(argv):
     for item, key in items.items():
         if len(free[key]) < sum(1 for other in items.values() if other == key):
             raise SystemExit(f"not enough free spares of {key}")
+
+    # INVERTERS
+    # A group holds two inverters but also two NAND2 and two NOR2, and the
+    # cone needs many inverters (each new register gives only QN). An
+    # inverter of the cone may therefore take a free NAND2 or NOR2 with both
+    # inputs on its input net, so that it can stay next to its neighbours.
+    inverter_hosts = [cell for cell in free if isinstance(cell, str) and cell.startswith(("NAND2x", "NOR2x"))]
+
+    def compatible(item, spare):
+        key = spare_key[spare]
+        if key == items[item]:
+            return True
+        return isinstance(items[item], str) and items[item].startswith("INVx") and key in inverter_hosts
+
+    def candidates(item):
+        spares = list(free[items[item]])
+        if isinstance(items[item], str) and items[item].startswith("INVx"):
+            for cell in inverter_hosts:
+                spares += free[cell]
+        return spares
+
+    def reserve_kept(item, spare):
+        """A NAND2 or NOR2 goes to an inverter only while enough stay free
+        for the cone's own gates of that cell."""
+        key = spare_key[spare]
+        if key == items[item]:
+            return True
+        needed = sum(1 for other in items if other not in bound and items[other] == key)
+        left = sum(1 for other in free[key] if other not in taken)
+        return left - 1 >= needed
 
     # NETS
     # Each net lists its pins as fixed places or items. A cut port of a new
@@ -145,7 +180,8 @@ def main(argv):
     # Each stage takes a fixed delay and a delay per micron of the net it
     # drives. Cut nets start at the base's extracted arrival, spare flops
     # at a typical clock-to-output, and every D pin is due a period later.
-    # Misses weigh far more than wire length.
+    # A picosecond late weighs as much as 200 um of wire, so the binding
+    # gives up wire length before it gives up a path.
     driver_of = {}
     for net, pins in nets.items():
         for kind, name, pin, direction in pins:
@@ -217,8 +253,8 @@ def main(argv):
         else:
             target = (sum(point[0] for point in fixed.values()) / len(fixed),
                       sum(point[1] for point in fixed.values()) / len(fixed))
-        candidates = [spare for spare in free[items[name]] if spare not in taken]
-        spare = min(candidates, key=lambda spare: abs(spare_places[spare][0] - target[0])
+        choices = [spare for spare in candidates(name) if spare not in taken and reserve_kept(name, spare)]
+        spare = min(choices, key=lambda spare: abs(spare_places[spare][0] - target[0])
                     + abs(spare_places[spare][1] - target[1]))
         bound[name] = spare
         taken.add(spare)
@@ -231,11 +267,13 @@ def main(argv):
         for name in order:
             here = item_cost(name)
             best_move = None
-            for spare in free[items[name]]:
+            for spare in candidates(name):
                 if spare == bound[name]:
                     continue
                 owner = next((other for other, used in bound.items() if used == spare), None)
                 old = bound[name]
+                if owner is not None and not compatible(owner, old):
+                    continue
                 if owner is None:
                     place_of[name] = spare_places[spare]
                     delta = item_cost(name) - here
@@ -281,7 +319,11 @@ def main(argv):
         if name.startswith("flop "):
             continue
         master, pins = instances[name]
-        lines.append(f"gate\t{bound[name]}\t-\t{master}")
+        host = spare_key[bound[name]]
+        lines.append(f"gate\t{bound[name]}\t-\t{host}")
+        if host != master:
+            # An inverter on a NAND2 or NOR2: both inputs take its input.
+            pins = {"A": pins["A"], "B": pins["A"], "Y": pins["Y"]}
         for pin, net in sorted(pins.items()):
             lines.append(f"pin\t{bound[name]}\t{pin}\t{net_ids[resolve(net)]}")
     for net, pins in sorted(nets.items()):
@@ -296,7 +338,8 @@ def main(argv):
     # REPORT
     print(f"bind: {len(items)} spares bound, {covered} covered spares left out, "
           f"patch wire length {start:.1f} um after the greedy start, {total:.1f} um bound")
-    counts = collections.Counter(key if isinstance(key, str) else key[0] for key in items.values())
+    counts = collections.Counter(spare_key[bound[name]] if isinstance(spare_key[bound[name]], str)
+                                 else spare_key[bound[name]][0] for name in items)
     print("spare cell\tused")
     for cell, count in sorted(counts.items()):
         print(f"{cell}\t{count}")

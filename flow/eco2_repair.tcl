@@ -16,22 +16,26 @@ set ::clock_tree_built 1
 source flow/constraints.tcl
 source flow/scan_enable.tcl
 set_propagated_clock [all_clocks]
-timing_summary $reports/12_repair_before.txt
-set file [open $reports/eco2_used.txt]
-set used [split [string trim [read $file]] \n]
-close $file
+timing_summary $reports/13_repair_before.txt
+set used {}
+foreach list {eco2_used.txt eco2_buffer_used.txt} {
+    set file [open $reports/$list]
+    lappend used {*}[split [string trim [read $file]] \n]
+    close $file
+}
+set used [lmap name $used {expr {$name eq "" ? [continue] : $name}}]
 set spare_pins [get_pins -of_objects [get_cells $used]]
 report_checks -path_delay max -scenes slow -through $spare_pins -group_path_count 6 -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > $reports/12_repair_patch_paths.txt
+    -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > $reports/13_repair_patch_paths.txt
 report_checks -path_delay min -scenes fast -through $spare_pins -group_path_count 6 -endpoint_path_count 1 \
-    -format full_clock_expanded -digits 1 >> $reports/12_repair_patch_paths.txt
+    -format full_clock_expanded -digits 1 >> $reports/13_repair_patch_paths.txt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
-    -fields {fanout capacitance slew} -digits 1 >> $reports/12_repair_patch_paths.txt
-report_check_types -max_slew -max_capacitance -violators > $reports/12_repair_electrical.txt
+    -fields {fanout capacitance slew} -digits 1 >> $reports/13_repair_patch_paths.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/13_repair_electrical.txt
 
 # MISSES
-# A miss that the spares cannot mend is written to the report and left for
-# sign-off to judge, so that the layout and its figures are kept.
+# A miss that the spare buffers did not mend is written to the report and
+# left for sign-off to judge, so that the layout and its figures are kept.
 set misses {}
 foreach {corner delay check} {slow max setup slow min hold fast min hold} {
     set worst [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1 -sort_by_slack]
@@ -43,7 +47,7 @@ with_output_to_variable limits {report_check_types -max_slew -max_capacitance -v
 if {[regexp {VIOLATED} $limits]} {
     lappend misses "slew or capacitance limits"
 }
-set file [open $reports/12_repair_misses.txt w]
+set file [open $reports/13_repair_misses.txt w]
 puts $file [expr {[llength $misses] ? [join $misses \n] : "none"}]
 close $file
 if {[llength $misses]} {

@@ -31,6 +31,12 @@ proc center {iterm} {
     set box [$iterm getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+set no_access {}
+if {[info exists ::env(NO_ACCESS)] && [file exists $::env(NO_ACCESS)]} {
+    set file [open $::env(NO_ACCESS)]
+    set no_access [split [string trim [read $file]] \n]
+    close $file
+}
 set anchors [open $::env(ANCHORS) w]
 dict for {name pins} $branches {
     set net [$block findNet $name]
@@ -58,6 +64,20 @@ dict for {name pins} $branches {
     }
     set x [expr {$sum_x / [llength $new_pins]}]
     set y [expr {$sum_y / [llength $new_pins]}]
+    # The anchor is the nearest old load pin: a driver's pin lies under
+    # its net's held wires more often, and the router then finds no access
+    # to it (DRT-0073 on the AND3x1 that drives cause_write at 909 ps).
+    # Pins that the router found no access to in an earlier try are barred.
+    set old_pins [lmap iterm $old_pins {
+        expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $no_access ? [continue] : $iterm}
+    }]
+    set loads [lmap iterm $old_pins {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads]} {
+        set old_pins $loads
+    }
+    if {![llength $old_pins]} {
+        error "eco scratch: $name has no old pin left to anchor its branch"
+    }
     set anchor ""
     set best inf
     foreach iterm $old_pins {
@@ -109,7 +129,7 @@ puts "eco scratch: $held nets held as special wires"
 set bottom [expr {[info exists ::env(ROUTE_BOTTOM)] ? $::env(ROUTE_BOTTOM) : "M2"}]
 set top [expr {[info exists ::env(ROUTE_TOP)] ? $::env(ROUTE_TOP) : "M7"}]
 set_routing_layers -signal $bottom-$top -clock M4-$top
-global_route -verbose
+global_route -verbose -allow_congestion
 detailed_route -output_drc $::env(REPORTS)/$::env(STAGE)_drc.rpt -droute_end_iter 64 -verbose 1 \
     -bottom_routing_layer $bottom -top_routing_layer $top
 write_def $::env(ROUTED_DEF)
