@@ -73,9 +73,12 @@ CHECK_DEF   ?= $(BUILD)/6_dplace.def
 CHECK_FLOORPLAN = $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 CHECK_SLICES    = $(OPENROAD) -no_splash -exit scripts/check_slices.tcl
 
+# An ECO layout's check reads the ECO's lists of the spares that it uses.
+ECO_USED_SPARES = $(REPORTS)/eco2_used.txt $(REPORTS)/eco2_buffer_used.txt
+
 check-floorplan: $(CHECK_DEF) $(START_BUILD)/3_scan.odb
 	DEF=$(CHECK_DEF) START_DEF=$(START_BUILD)/3_scan.def CHAINS=$(REPORTS)/scan_chains.txt SLOTS=$(REPORTS)/slices.tsv \
-	  $(CHECK_FLOORPLAN)
+	  $(if $(ECO_BASE),USED_SPARES="$(ECO_USED_SPARES)") $(CHECK_FLOORPLAN)
 
 check-slices: $(CHECK_DEF)
 	DEF=$(CHECK_DEF) SLOTS=$(REPORTS)/slices.tsv $(CHECK_SLICES)

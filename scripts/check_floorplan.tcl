@@ -699,6 +699,23 @@ foreach obstruction [$block getObstructions] {
         dict set blocked "[$box xMin] [$box yMin] [$box xMax] [$box yMax]" 1
     }
 }
+# A layout after a functional ECO names the spares that it uses (USED_SPARES,
+# the ECO's lists of bound and buffering spares). A used spare keeps its
+# group's place but no longer has tied inputs and an open output: its pins
+# must all be on nets, none of them a tie net of its group.
+set used_spares {}
+if {[info exists ::env(USED_SPARES)]} {
+    foreach path $::env(USED_SPARES) {
+        set file [open $path]
+        foreach name [split [string trim [read $file]] \n] {
+            if {$name ne ""} {
+                dict set used_spares $name 1
+            }
+        }
+        close $file
+    }
+}
+set used_found 0
 set open_outputs 0
 dict for {group members} $groups {
     set tie_nets {}
@@ -715,6 +732,20 @@ dict for {group members} $groups {
     foreach member $members {
         lassign $member kind inst
         set name [$inst getName]
+        if {[dict exists $used_spares $name]} {
+            incr used_found
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+                set net [$iterm getNet]
+                set pin [[$iterm getMTerm] getName]
+                if {$net eq "NULL"} {
+                    lappend faults "$name/$pin is used by the ECO but on no net"
+                } elseif {[dict exists $tie_nets [$net getName]]} {
+                    lappend faults "$name/$pin is used by the ECO but still on a tie of group $group"
+                }
+            }
+            continue
+        }
         if {$kind eq "flop"} {
             set clock [source_port [[$inst findITerm CLK] getNet]]
             if {$clock ni {clk axi_clk}} {
@@ -836,6 +867,12 @@ if {$expected >= 0.5} {
     puts [format "spare cells: farthest free point %.1f um from a group (coarse pitch %.1f), %.1f um (fine pitch %.1f),\
         closest groups %.1f um apart, %d open outputs" [expr {$worst_coarse / $dbu}] [expr {$coarse_pitch / $dbu}] \
         [expr {$worst_fine / $dbu}] [expr {$fine_pitch / $dbu}] [expr {($closest eq "" ? 0 : $closest) / $dbu}] $open_outputs]
+}
+if {$used_found != [dict size $used_spares]} {
+    lappend faults "[dict size $used_spares] spares listed as used by the ECO, $used_found found in the groups"
+}
+if {[dict size $used_spares]} {
+    puts "spare cells: $used_found used by the ECO"
 }
 verdict "spare cells" $faults
 
