@@ -33,9 +33,12 @@ layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
 reason = "metal-only ECO 2 (CAUSE[6] LLR_CLIPPED) on the released layout of nnd_1250, built only from its spare cells"
 
 # Goals of the patch, set from the edit list before the first layout: no
-# cell added, removed, resized or moved, and the nets of the edit (94, of
-# which 22 are tie and scan nets of the used spare groups) with a quarter
-# more for held nets that cover a chosen spare's pins.
+# cell added, removed, resized or moved, and a bound on the nets rerouted.
+# The bound came from the first edit list (94 nets, of which 22 were tie
+# and scan nets of the used spare groups) with a quarter more for held
+# nets that cover a chosen spare's pins. The present edit list has 61
+# nets (17 tie and scan nets), and each spare buffer of the repair adds
+# its output net and its group's tie net, so the bound stands.
 [[goal]]
 figure = "cells_added"
 max = 0
