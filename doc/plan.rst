@@ -770,31 +770,41 @@ Added logic
   interrupt term. The patch keeps ``cause_clear`` as a named net, so that
   the clear reads the ``CAUSE`` clear strobe.
 
-Four flops and about 40 gates, against the estimate of four flops and 15
-gates: the cut could not use every hook (below).
+Four flops and 31 (909 ps) or 27 (800 ps) spare gates in the fourth
+attempt, against the estimate of four flops and 15 gates: the spare flops
+give only QN and the new layer-two registers sit behind a clock gate, so
+the cone needs 8 to 13 inverters and the enable as a multiplexer.
 
 ECO steps
 ~~~~~~~~~
 
 #. Synthesis of the patched copy through the project's synthesis script.
 #. Both netlists are simulated on 20,480 patterns of every register
-   output and input port, drawn at rates from 1/32 to 31/32 so that
-   register selects are met. Registers whose next state differs, and new
-   ones, are changed. A changed register whose next state only gains ones
-   keeps its old D net, or-ed with small terms (``ack_rdata[6]`` and
-   ``irq_level``).
+   output and input port, drawn at rates from 1/32 to 31/32. Registers
+   whose next state differs, and new ones, are changed. A changed register
+   whose next state only gains ones keeps its old D net, or-ed with small
+   terms (``ack_rdata[6]`` and ``irq_level``).
 #. Each cone is cut at base nets of the same function, or of the
-   complement, found by that simulation. A named net (a hook) may be
-   rare, a made-up one must take each value on 64 patterns. Nets with
-   wires on M6 and above are not cut, since a metal-only change may not
-   reroute them.
+   complement. The patterns only propose a cut: it is taken once the SMT
+   solver z3 proves the two nets equal for every value of the registers
+   and ports, with a fixed resource limit so that a run repeats; an
+   undecided query is no proof. A base net of the same name (a hook) is
+   tried first, then nets not routed on M6 and above, then those fewest
+   gates from the registers. Each or-ed term is proved the same way, for
+   each setting of the new registers. ``tests/test_eco_cones.py`` fails
+   when a refuted query is taken as a proof.
 #. The cone is synthesized again with only the spare types INV, BUF,
-   NAND2, NOR2, AO22 and OAI21 allowed. AND2 and OR2 stand once in a
-   group, so with them a cone spread over a dozen groups.
+   NAND2, NOR2, AO22 and OAI21 allowed, and with each cut's arrival in the
+   base as its input delay, so that the late cuts (``cause_write`` at
+   706 ps, the old ``ack_rdata[6]`` D at 827 ps, both at 800 ps) come next
+   to the registers. AND2 and OR2 stand once in a group, so with them a
+   cone spread over a dozen groups.
 #. Each gate is bound to a free spare of its type, and each new register
-   to a spare flop on its clock. The binding minimizes wire length, with
-   long nets weighted up and a delay estimate of the new paths. Spares
-   with a pin under another net are left out.
+   to a spare flop on its clock. An inverter may also take a free NAND2 or
+   NOR2 with both inputs joined. The binding weighs a picosecond of
+   estimated lateness as 200 um of wire, and a net as 3 ps a micron, a
+   figure taken from the routed 800 ps patch. Spares with a pin under
+   another net are left out.
 #. The edit clears dont_touch on the used spares, moves their inputs from
    the tie nets to the cone's nets, and removes the M2 blockages over
    their outputs. A held net over a chosen pin stops the edit, except a
@@ -804,9 +814,17 @@ ECO steps
    (``reports/eco2_projection.txt``).
 #. Only the edit's nets are routed, on M2 to M5, in a scratch session
    that holds every other net as special wires, and spliced into the DEF.
-#. The whole design is timed at SS and FF on extracted wires. The repair
-   with free spare buffers is not written, so what is left is recorded in
-   ``reports/12_repair_misses.txt`` and judged by sign-off.
+   A net that only gained pins and has wires on M6 and above keeps them
+   and gets a branch from its nearest old load pin; where the router finds
+   no access to that pin, the route runs again with it barred.
+#. Repair: the routed patch is timed at SS on extracted wires, and each
+   patch net over the slew limit gets a free spare BUFx2 beside its
+   driver, which takes its loads (``reports/eco2_buffers.txt``). The
+   changed nets are routed as before. A base net that the patch branches
+   is not buffered.
+#. The whole design is timed at SS and FF on extracted wires, and what is
+   left is written to ``reports/13_repair_misses.txt`` for sign-off to
+   judge.
 
 Frozen items and goals
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -829,8 +847,8 @@ lists before the first layout:
      - 77 / 94, of which 18 / 22 are tie and scan nets of the used groups
      - at most 120
 
-Results of the third attempt
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results of the fourth attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -838,22 +856,32 @@ Results of the third attempt
    * - Figure
      - ``nnd_eco2``
      - ``nnd_1250_eco2``
-   * - Spares used (INV, NAND2, NOR2, AO22, OAI21, flops)
-     - 13, 11, 6, 5, 2, 4
-     - 11, 14, 11, 4, 3, 4
+   * - Cone: gates, cuts, proofs (proved / refuted)
+     - 9, 21, 19 / 6
+     - 8, 21, 16 / 13
+   * - Spares used (INV, NAND2, NOR2, AO22, OAI21, BUF, flops)
+     - 8, 9, 7, 4, 3, 2, 4
+     - 7, 4, 8, 5, 3, 1, 4
    * - Projected setup slack of the new paths at SS
-     - +16.4 ps
-     - -57.0 ps
-   * - Setup at SS after the route (project's timing)
-     - -8.5 ps
-     - -102.3 ps
-   * - Slew over 320 ps at SS
-     - 10 pins, worst 549 ps
-     - 5 pins, worst 376 ps
+     - +31.6 ps
+     - -5.7 ps
+   * - Setup at SS after the repair (project's timing)
+     - +21.5 ps
+     - -101.3 ps
+   * - Setup and hold by sign-off
+     - +27.3 ps, +2.8 ps
+     - -80.7 ps (3 endpoints)
+   * - Slew over 320 ps by sign-off
+     - none
+     - 3 pins, worst 411 ps
 
-Two hooks could not be cut. ``cause_write`` is routed on M6 and M7 in
-both bases, and the patched netlist decodes the ``IRQ_ENABLE`` write
-from the address bits, so both cones reach into the AXI slave's address
-registers. Each group holds one AO22, so the fifth AO22 lands 60 um from
-its driver, which sets the worst slew. The run record of release 1.3
-lists the three attempts.
+All hooks now serve: ``irq_enable_write`` and ``cause_write`` are read
+at their named nets (a branch where they have wires on M6 and above), and
+the third attempt's fault (a cut at the reset net that matched
+``rst | irq_enable_write`` on every pattern) is refuted by the solver.
+What keeps the 800 ps grade from closing is the route: the hooks and the
+changed registers stand in the register file's column (x 95 to 100 um),
+which holds no spare group between y 64 and 90 um, and patch nets there,
+routed on M2 to M5 beside the held wires, run two to six times their half
+perimeter (``cause_read``: 24 um, routed 142 um). The run record of ECO 2
+lists the four attempts.

@@ -126,10 +126,11 @@ $(HANDOFF_CHAINS): $(HANDOFF_FROM_DB) $(REPORTS)/scan_chains.txt flow/handoff_sc
 	$(call handoff_step,scan,$(call handoff_scan,$(REPORTS)/scan_chains.txt,$@))
 
 # SPARE CELLS
-# The list of spare cells for later ECOs: name, cell, place and, for flops,
-# the clock port.
+# The list of spare cells for later ECOs: name, cell, place, for flops the
+# clock port, and whether an ECO of this level uses it.
 $(HANDOFF_SPARES): $(HANDOFF_FROM_DB) flow/handoff_spares.tcl
-	$(call handoff_step,spares,IN_DB=$< OUT_SPARES=$@ $(PNR_RUN) flow/handoff_spares.tcl)
+	$(call handoff_step,spares,IN_DB=$< OUT_SPARES=$@ $(if $(ECO_BASE),USED_SPARES="$(ECO_USED_SPARES)") \
+	  $(PNR_RUN) flow/handoff_spares.tcl)
 
 # CHECKS
 # The abstract, netlist and parasitics are read back in one session, each
