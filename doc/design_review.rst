@@ -277,9 +277,12 @@ their plusargs (``+test=NAME``).
        selects and the ``CAUSE`` clear strobe as named nets, and the cone
        copy stops at base nets that the patched netlist shares. The new
        paths' slack is projected at 800 ps before the first layout.
-     - the ECO's edit list (gates by spare type) and projection (run 16).
-       Open: the cut reaches the address registers where ``cause_write``
-       runs on M6, and ``nnd_1250_eco2`` misses setup by 102.3 ps
+     - the ECO's cone report: 9 gates cut at 21 base pins, among them
+       ``cause_write``, ``irq_enable_write``, ``cause_read`` and
+       ``irq_enable_read``, each cut proved by the solver (run 17), and
+       ``nnd_eco2`` signed off. Open: ``nnd_1250_eco2`` misses setup by
+       80.7 ps by sign-off, as the patch's nets in the register file's
+       column run two to six times their half perimeter below M6
    * - V2
      - A pass's first LLR comes about 20 cycles after the previous
        ``PASS_DONE``. With ``CAUSE[6]`` set at once, the early clips of

@@ -315,6 +315,21 @@ seed 7 29/30 and 18/20, and seed 8 30/30 and 19/20. The ECO 2 mutants of
 seed 7 are still caught. The other seeds were not drawn again, and since
 both checks only add to the bench their figures can only rise.
 
+ECO 2 layouts
+-------------
+
+The gate-level bench of sign-off (``gatesim``) found the fault of the
+third ECO 2 attempt: its cone was cut at the reset net where the patched
+netlist has ``rst | irq_enable_write``, two functions that agreed on all
+20,480 patterns, so ``IRQ_ENABLE[6]`` could not be cleared by software.
+Since then each cut and each or-ed term is taken only on a proof by the
+SMT solver z3 (``flow/eco_cones.py``). ``tests/test_eco_cones.py`` runs
+the cut on two small netlists in which a decode of twenty inputs never
+fires on the patterns, and checks that the pattern match is refuted and
+the cone reads the named decode instead; it fails when refuted queries
+are taken as proofs. On the fourth attempt sign-off's ``gatesim``,
+``equiv`` and ``rtl`` pass on both ECO 2 layouts (run 17).
+
 Own checks
 ----------
 
