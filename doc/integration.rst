@@ -171,8 +171,10 @@ Release 1.3
 
 Release 1.3 rebuilds both grades from an RTL that holds the output limit
 of ECO 1, with spare cells in the layout. ECO 2 (``CAUSE[6]``
-``LLR_CLIPPED``) is built as a metal-only change of each grade but is not
-signed off in this release, so its views are not for use.
+``LLR_CLIPPED``) is a metal-only change of each grade. It is signed off
+on the 1.1 GHz grade (``nnd_eco2``, run 17), whose views are for use. On
+the 1.25 GHz grade (``nnd_1250_eco2``) it misses setup and slew, so those
+views are not for use.
 
 .. list-table::
    :header-rows: 1
@@ -189,9 +191,13 @@ signed off in this release, so its views are not for use.
      - RTL of release 1.3
      - ``build/nnd_1250/handoff/``
      - 1.3
-   * - ``nnd_eco2``, ``nnd_1250_eco2``
-     - the routed grades of release 1.3, metal only
-     - ``build/LEVEL/handoff/``
+   * - ``nnd_eco2``, 1.1 GHz
+     - the routed ``nnd`` of release 1.3, metal only
+     - ``build/nnd_eco2/handoff/``
+     - 1.3 with ECO 2
+   * - ``nnd_1250_eco2``, 1.25 GHz
+     - the routed ``nnd_1250`` of release 1.3, metal only
+     - ``build/nnd_1250_eco2/handoff/``
      - none (open)
 
 Against release 1.2:
@@ -208,6 +214,20 @@ Against release 1.2:
   582 each. Take the scan chain file with its netlist.
 - ``nnd_spares.tsv`` in each hand-off folder lists every spare cell with
   its type, place and, for a flop, its clock, for later ECOs.
+
+ECO 2 against the base of its grade:
+
+- Ports, pin shapes and order, the outline, the cell places and the masks
+  from M6 up are unchanged (sign-off's ``frozen`` check), so the LEF is
+  the base's.
+- ``CAUSE[6]`` ``LLR_CLIPPED`` and ``IRQ_ENABLE[6]`` are implemented, as
+  the interface specification's section Clipped LLRs describes, and the
+  reads of ``CAUSE`` and ``IRQ_ENABLE`` carry bit 6.
+- The netlist, SPEF, GDS and timing arcs are new. Four spare flops now
+  hold ``llr_bounded``, ``pass_clipped``, ``cause[6]`` and
+  ``irq_enable[6]`` under their spare names, and stay in their scan
+  chains, so the chain file is the base's.
+- ``nnd_spares.tsv`` marks the spares that ECO 2 uses as ``used``.
 
 The views of releases 1.0 to 1.2 are rebuilt from their commits, which
 the README names, and describe only those layouts.
