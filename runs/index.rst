@@ -233,6 +233,24 @@ tree and propagated clocks after it. Area is the standard-cell area without fill
      - 0
      -
      - unchanged
+   * - 17 all four levels, ``nnd_eco2`` (fourth attempt)
+     - 3fa346b
+     - sign-off with ``--release``, SIGNOFF PASS (base grades as run 16)
+     - +27.3
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - unchanged
+   * - 17 ``nnd_1250_eco2`` (fourth attempt)
+     - 3fa346b
+     - sign-off with ``--release``, SIGNOFF FAIL (slack, slew, record)
+     - -80.7
+     - -136.7
+     - +5.3
+     - 0
+     - 0
+     - unchanged
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``03_backend_bringup.rst``, ``04_first_signoff.rst``,
@@ -240,7 +258,8 @@ Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``07_signoff_after_bench.rst``, ``08_signoff_new_limits.rst``,
 ``09_closed_layout.rst``, ``10_release.rst``, ``11_grade_endpoints.rst``,
 ``12_grade_mapping.rst``, ``13_release_1_1.rst``, ``14_eco1_attempts.rst``,
-``15_release_1_2.rst``, ``16_release_1_3.rst``.
+``15_release_1_2.rst``, ``16_release_1_3.rst``, ``17_eco2.rst``.
 ``signoff.csv`` holds the figures of the last recorded sign-off of each
-level (``nnd`` and ``nnd_1250``; the ECO 2 levels are not signed off), which
+level (``nnd``, ``nnd_1250`` and ``nnd_eco2``; ``nnd_1250_eco2`` is not
+signed off), which
 sign-off's ``record`` check compares against.
