@@ -85,10 +85,12 @@ $(BASE_DB) $(BASE_BUILD)/final.def $(BASE_BUILD)/final.v $(BASE_BUILD)/3_scan.od
 # arrivals in the base as input delays, and bound to free spares. The base's chain list and slice slots stand, as no flop is added.
 ECO_WORK     = $(BUILD)/eco_work
 
-# A group holds two each of INV, NAND2 and NOR2 and one of the other gates,
-# so the cone maps onto the first three, one BUF, AO22 and OAI21 only. With
-# AND2 and OR2 as well, ten AND2 of one cone took ten groups across the die.
-SPARE_MAP_CELLS = INVx1 BUFx2 NAND2x1 NOR2x1 AO22x1 OAI21x1
+# A group holds two each of INV, NAND2 and NOR2 and one of the other gates.
+# The cone maps onto all of them but XOR2. Without AND2 and OR2, the 800 ps
+# grade's cone needed three AO22 near the register file, whose channel
+# between two sample stores holds no group, and one went 45 um away; with
+# them the cone's decode is shallower and spreads over more groups.
+SPARE_MAP_CELLS = INVx1 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 AO22x1 OAI21x1
 EDIT_SCRIPTS = flow/eco.mk flow/eco_cones.py flow/eco2_places.tcl flow/eco2_cone_sdc.py tools/eco_map.tcl \
                flow/eco2_bind.py flow/eco2_edit.tcl
 
@@ -101,12 +103,12 @@ $(EDIT_DB): $(BASE_DB) $(BASE_BUILD)/final.def $(BASE_BUILD)/final.v $(NETLIST) 
 	python3 flow/eco_cones.py $(BASE_BUILD)/final.v $(NETLIST) $(ECO_WORK)/cone.v $(REPORTS)/eco2_ports.tsv \
 	  --avoid $(BASE_BUILD)/final.def $(LIB_SS) $(LEF_CELLS) $(LEF_MACROS) > $(REPORTS)/eco2_cones.txt
 	IN_DB=$< BASE_SPEF=$(BASE_BUILD)/final.spef PLACES=$(ECO_WORK)/places.tsv PORTS=$(REPORTS)/eco2_ports.tsv \
-	  $(PNR_RUN) flow/eco2_places.tcl > $(LOGS)/eco2_places.log 2>&1 || { tail -n 30 $(LOGS)/eco2_places.log; exit 1; }
+	  BLOCKS=$(ECO_WORK)/blocks.tsv $(PNR_RUN) flow/eco2_places.tcl > $(LOGS)/eco2_places.log 2>&1 || { tail -n 30 $(LOGS)/eco2_places.log; exit 1; }
 	python3 flow/eco2_cone_sdc.py $(ECO_WORK)/places.tsv $(REPORTS)/eco2_ports.tsv $(CLK_PERIOD_PS) $(ECO_WORK)/cone.sdc
 	CONE=$(ECO_WORK)/cone.v MAP_SDC=$(ECO_WORK)/cone.sdc MAPPED=$(ECO_WORK)/cone_mapped.v \
 	  SPARE_TYPES="$(addsuffix _ASAP7_75t_R,$(SPARE_MAP_CELLS))" \
 	  $(SPARE_MAP_RUN) > $(REPORTS)/eco2_map.txt 2>&1 || { tail -n 30 $(REPORTS)/eco2_map.txt; exit 1; }
-	python3 flow/eco2_bind.py $(ECO_WORK)/places.tsv $(REPORTS)/eco2_ports.tsv $(ECO_WORK)/cone_mapped.v $(EDITS) \
+	python3 flow/eco2_bind.py --blocks $(ECO_WORK)/blocks.tsv $(ECO_WORK)/places.tsv $(REPORTS)/eco2_ports.tsv $(ECO_WORK)/cone_mapped.v $(EDITS) \
 	  $(LEF_CELLS) $(LEF_MACROS) > $(REPORTS)/eco2_binding.txt
 	$(call run_stage,flow/eco2_edit.tcl,$<)
 

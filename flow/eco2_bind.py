@@ -1,13 +1,17 @@
 #!/usr/bin/env python3
 """Bind the mapped cone of a functional patch to free spares of the layout.
 
-  eco2_bind.py PLACES.tsv PORTS.tsv MAPPED.v EDITS.tsv LEF...
+  eco2_bind.py [--blocks BLOCKS.tsv] PLACES.tsv PORTS.tsv MAPPED.v EDITS.tsv LEF...
 
 Each gate of the mapped cone takes a free spare of its cell, and each new
-register a free spare flop on its clock, so that the half-perimeter wire
-length of the patch's nets, with long nets weighted up, is least. A greedy start is improved by moves
-and swaps until none pays. Spares with a pin under another net's wire are
-left out. The edit list EDITS.tsv is what the edit stage carries out.
+register a free spare flop on its clock, so that the wire length of the
+patch's nets, with long nets weighted up, is least. A net's length is its
+spanning tree over routing distances: the patch is routed below M6, where
+the horizontal layers M2 and M4 are blocked over every macro of
+BLOCKS.tsv, so a wire crosses a macro's span only upright on M5 and goes
+round it otherwise. A greedy start is improved by moves and swaps until
+none pays. Spares with a pin under another net's wire are left out. The
+edit list EDITS.tsv is what the edit stage carries out.
 """
 
 import collections
@@ -52,7 +56,96 @@ def read_table(path):
     return rows
 
 
+class RouteDistance:
+    """Rectilinear distances on a 1 um grid in which a horizontal step over
+    a macro's box is barred and an upright one is not. Distances from a
+    source are found by a breadth-first search once and kept."""
+
+    def __init__(self, blocks, width, height):
+        self.columns = int(width) + 2
+        self.rows = int(height) + 2
+        self.barred = bytearray(self.columns * self.rows)
+        self.blocks = list(blocks)
+        for x0, y0, x1, y1 in blocks:
+            # A step from column i to i + 1 on row j is barred when it runs
+            # inside the box; the box's own edges stay open.
+            for j in range(max(0, int(y0) + 1), min(self.rows, int(-(-y1 // 1)))):
+                if not y0 < j < y1:
+                    continue
+                for i in range(max(0, int(x0) - 1), min(self.columns - 1, int(x1) + 1)):
+                    if i + 1 > x0 and i < x1:
+                        self.barred[j * self.columns + i] = 1
+        self.maps = {}
+
+    def node(self, point):
+        x = point[0]
+        for x0, y0, x1, y1 in self.blocks:
+            # A macro's own pin sits on its edge: its wire leaves sideways.
+            if x0 <= x <= x1 and y0 < point[1] < y1:
+                x = x0 - 1 if x - x0 <= x1 - x else x1 + 1
+        i = min(self.columns - 1, max(0, int(round(x))))
+        j = min(self.rows - 1, max(0, int(round(point[1]))))
+        return j * self.columns + i
+
+    def from_node(self, source):
+        if source in self.maps:
+            return self.maps[source]
+        columns = self.columns
+        size = columns * self.rows
+        distance = [-1] * size
+        distance[source] = 0
+        frontier = [source]
+        step = 0
+        barred = self.barred
+        while frontier:
+            step += 1
+            following = []
+            for node in frontier:
+                i = node % columns
+                for other, open_step in ((node - columns, node >= columns),
+                                         (node + columns, node + columns < size),
+                                         (node - 1, i > 0 and not barred[node - 1]),
+                                         (node + 1, i < columns - 1 and not barred[node])):
+                    if open_step and distance[other] < 0:
+                        distance[other] = step
+                        following.append(other)
+            frontier = following
+        self.maps[source] = distance
+        return distance
+
+    def between(self, a, b, a_anchor=None):
+        """Distance from point a to point b. A point may stand for a nearby
+        anchor, such as its group's centre, whose search then serves."""
+        anchor = a_anchor or a
+        grid = self.from_node(self.node(anchor))[self.node(b)]
+        if grid < 0:
+            return float("inf")
+        offset = abs(a[0] - anchor[0]) + abs(a[1] - anchor[1])
+        return grid + offset + abs(b[0] - round(b[0])) + abs(b[1] - round(b[1]))
+
+
+def spanning_length(points, distance):
+    """Length of the least spanning tree over the points."""
+    if len(points) < 2:
+        return 0.0
+    left = list(range(1, len(points)))
+    best = {index: distance(points[0], points[index]) for index in left}
+    total = 0.0
+    while left:
+        index = min(left, key=best.get)
+        total += best[index]
+        left.remove(index)
+        for other in left:
+            best[other] = min(best[other], distance(points[index], points[other]))
+    return total
+
+
 def main(argv):
+    blocks = []
+    if len(argv) > 2 and argv[1] == "--blocks":
+        blocks = [(float(row["x0_um"]), float(row["y0_um"]), float(row["x1_um"]), float(row["y1_um"]))
+                  for row in read_table(argv[2])]
+        argv = argv[:1] + argv[3:]
     if len(argv) < 6:
         raise SystemExit(__doc__)
     places = read_table(argv[1])
@@ -161,14 +254,38 @@ def main(argv):
     def position(kind, name):
         return fixed[name] if kind == "fixed" else place_of.get(name)
 
+    # ROUTING DISTANCE
+    # A spare's searches start at its group's centre.
+    all_points = list(fixed.values()) + list(spare_places.values())
+    route = RouteDistance(blocks, max(point[0] for point in all_points) + 20,
+                          max(point[1] for point in all_points) + 20)
+    group_members = collections.defaultdict(list)
+    for row in places:
+        if row["kind"] == "spare" and row["name"] in spare_places:
+            group_members[row["group"]].append(spare_places[row["name"]])
+    anchor_of = {}
+    for row in places:
+        if row["kind"] == "spare" and row["name"] in spare_places:
+            members = group_members[row["group"]]
+            anchor_of[spare_places[row["name"]]] = (sum(x for x, _ in members) / len(members),
+                                                    sum(y for _, y in members) / len(members))
+    pair_lengths = {}
+
+    def distance(a, b):
+        key = (a, b) if a <= b else (b, a)
+        if key not in pair_lengths:
+            first, second = key
+            if anchor_of.get(first) is not None and anchor_of.get(first) == anchor_of.get(second):
+                length = abs(first[0] - second[0]) + abs(first[1] - second[1])
+            else:
+                length = route.between(first, second, anchor_of.get(first))
+            pair_lengths[key] = length
+        return pair_lengths[key]
+
     def net_length(net):
         points = [position(kind, name) for kind, name, _, _ in nets[net]]
         points = [point for point in points if point is not None]
-        if len(points) < 2:
-            return 0.0
-        xs = [point[0] for point in points]
-        ys = [point[1] for point in points]
-        return max(xs) - min(xs) + max(ys) - min(ys)
+        return spanning_length(points, distance)
 
     # A long net costs more than its length, since a spare's x1 drive then
     # gives a slow edge to every load.
@@ -254,8 +371,8 @@ def main(argv):
             target = (sum(point[0] for point in fixed.values()) / len(fixed),
                       sum(point[1] for point in fixed.values()) / len(fixed))
         choices = [spare for spare in candidates(name) if spare not in taken and reserve_kept(name, spare)]
-        spare = min(choices, key=lambda spare: abs(spare_places[spare][0] - target[0])
-                    + abs(spare_places[spare][1] - target[1]))
+        spare = min(choices, key=lambda spare: route.between(spare_places[spare], target,
+                                                             anchor_of[spare_places[spare]]))
         bound[name] = spare
         taken.add(spare)
         place_of[name] = spare_places[spare]
@@ -346,6 +463,9 @@ def main(argv):
     late, arrival = late_cost()
     print(f"estimated latest D arrival {max(arrival[net] for net in endpoints):.1f} ps, due by {due:.1f} ps "
           f"({PERIOD_PS:.0f} ps period)")
+    print("endpoint net	estimated arrival ps")
+    for net in sorted(endpoints, key=lambda net: -arrival[net]):
+        print(f"{net}\t{arrival[net]:.1f}")
     print("item\tspare\tx_um\ty_um\tnets um")
     for name in order:
         x, y = place_of[name]
