@@ -108,14 +108,15 @@ $(EQUIV_SWAPPED_DIR)/different: $(PLACED_NETLIST) $(EQUIV_SCAN_REF) $(GATE_SWAP)
 # FINAL NETLIST AGAINST THE PATCHED RTL
 # The placed-netlist proof does not reach a functional ECO, so an ECO level's
 # final netlist is proved against its patched RTL, with the same scan job.
-EQUIV_FINAL_DIR = $(BUILD)/equiv_final
-FINAL_NETLIST   = $(BUILD)/final_logic.v
+EQUIV_FINAL_DIR  = $(BUILD)/equiv_final
+EQUIV_MIDDLE_DIR = $(BUILD)/equiv_middle
+FINAL_NETLIST    = $(BUILD)/final_logic.v
 
 .PHONY: equiv-final
 
 equiv-final: $(EQUIV_FINAL_DIR)/equivalent
 
-$(EQUIV_FINAL_DIR):
+$(EQUIV_FINAL_DIR) $(EQUIV_MIDDLE_DIR):
 	mkdir -p $@
 
 $(FINAL_NETLIST): $(BUILD)/final.odb flow/write_netlist.tcl
@@ -128,12 +129,28 @@ $(EQUIV_FINAL_DIR)/equivalent: PLACED_NETLIST = $(FINAL_NETLIST)
 # gate, so they are merged in the job's copy of the netlist. It pairs
 # registers by name, so the spare flops that the ECO uses take their
 # registers' names in that copy.
-$(EQUIV_FINAL_DIR)/equivalent: $(FINAL_NETLIST) $(EQUIV_SCAN_REF) scripts/merge_gate_clones.py \
-                               scripts/name_spare_flops.py | $(EQUIV_FINAL_DIR)
+# Its ladder of synthesis stages cannot cross a register that the RTL clocks
+# behind a gate and the ECO holds on the free clock with the enable in its
+# data (clock_gates: as_enables does not reach the ladder), so the proof goes
+# in two steps through a middle netlist. That is the job's copy with such
+# flops behind their gate and the enable tied high in their patch cones. The
+# RTL is proved against it with the stages, and it against the job's copy
+# without them.
+$(EQUIV_FINAL_DIR)/equivalent: $(FINAL_NETLIST) $(EQUIV_SCAN_REF) $(BUILD)/1_synth.v scripts/merge_gate_clones.py \
+                               scripts/name_spare_flops.py scripts/gate_spare_flops.py \
+                               | $(EQUIV_FINAL_DIR) $(EQUIV_MIDDLE_DIR)
 	rm -f $@
-	$(call scan_job,$(EQUIV_FINAL_DIR))
-	python3 scripts/merge_gate_clones.py $(EQUIV_FINAL_DIR)/in/net.v $(EQUIV_FINAL_DIR)/in/merged.v
+	$(call scan_job,$(EQUIV_MIDDLE_DIR))
+	rm -rf $(EQUIV_FINAL_DIR)/in $(EQUIV_FINAL_DIR)/report.json $(EQUIV_FINAL_DIR)/equiv.log
+	mkdir -p $(EQUIV_FINAL_DIR)/in
+	python3 scripts/merge_gate_clones.py $(EQUIV_MIDDLE_DIR)/in/net.v $(EQUIV_FINAL_DIR)/in/merged.v
 	python3 scripts/name_spare_flops.py $(REPORTS)/eco2_edits.tsv $(EQUIV_FINAL_DIR)/in/merged.v $(EQUIV_FINAL_DIR)/in/net.v
 	rm $(EQUIV_FINAL_DIR)/in/merged.v
+	python3 scripts/gate_spare_flops.py $(REPORTS)/eco2_edits.tsv $(BUILD)/1_synth.v $(EQUIV_FINAL_DIR)/in/net.v \
+	  $(EQUIV_MIDDLE_DIR)/in/net.v
+	cp $(EQUIV_MIDDLE_DIR)/in/net.v $(EQUIV_FINAL_DIR)/in/ref.v
+	cp $(EQUIV_MIDDLE_DIR)/in/ref.v.boxes $(EQUIV_FINAL_DIR)/in/
+	grep -v "^hints:" $(EQUIV_MIDDLE_DIR)/job.yaml > $(EQUIV_FINAL_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_MIDDLE_DIR)) && $(EQUIV_RUN) job.yaml
 	cd $$(realpath $(EQUIV_FINAL_DIR)) && $(EQUIV_RUN) job.yaml
 	touch $@
