@@ -196,6 +196,7 @@ DRC_DRAWS    = $(SIGNOFF_OUT)/$(LEVEL)/drc $(foreach seed,$(DRC_SEEDS),$(SIGNOFF
 .PHONY: drc-draws drc-windows
 
 drc-draws:
+	mkdir -p $(SIGNOFF_OUT)
 	for seed in $(DRC_SEEDS); do \
 	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(THREADS) --out $(SIGNOFF_OUT)/drc_$(LEVEL)_seed$$seed \
 	    > $(SIGNOFF_OUT)/drc_$(LEVEL)_seed$$seed.log 2>&1; \
@@ -214,6 +215,7 @@ MUTANT_SEEDS = 2 5 9 12 13
 .PHONY: mutant-draws
 
 mutant-draws: $(if $(ECO_BASE),$(PATCHED)/applied)
+	mkdir -p $(SIGNOFF_OUT)
 	for seed in $(MUTANT_SEEDS); do \
 	  signoff run $(SIGNOFF_CONFIG) --only mutants --seed $$seed -j $(THREADS) --out $(SIGNOFF_OUT)/mutants_$(LEVEL)_seed$$seed \
 	    > $(SIGNOFF_OUT)/mutants_$(LEVEL)_seed$$seed.log 2>&1; \
