@@ -66,16 +66,42 @@ xcheck-selftest:
 # HIDDEN runs on a copy of the top whose default is changed.
 BENCH_SIZES   = 3 4
 
+# Most of the time goes into the builds, which mostly run on one core, so
+# the sizes are built side by side. The runs then go THREADS at a time, and
+# each is judged by its log.
 bench-sizes: $(SIM_CELLS)
 	for size in $(BENCH_SIZES); do \
 	  mkdir -p $(SIM_BUILD)/h$$size; \
 	  sed 's/parameter int HIDDEN = [0-9]/parameter int HIDDEN = '$$size'/' rtl/nnd.sv > $(SIM_BUILD)/h$$size/nnd.sv; \
+	  rm -f $(SIM_BUILD)/h$$size/obj/V$(BENCH_TOP); \
 	  $(VERILATOR) --binary --timing -j $(SIM_THREADS) --top-module $(BENCH_TOP) --timescale 1ns/1ps \
 	    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Mdir $(SIM_BUILD)/h$$size/obj $(SIM_CELLS) \
-	    $(filter-out rtl/nnd.sv,$(RTL_FILES)) $(SIM_BUILD)/h$$size/nnd.sv $(BENCH_FILES) > $(SIM_BUILD)/h$$size/build.log 2>&1; \
-	  for run in $(BENCH_RUNS); do \
-	    echo "== HIDDEN=$$size $$run"; \
-	    $(SIM_BUILD)/h$$size/obj/V$(BENCH_TOP) $${run//,/ } +period_ns=$(PERIOD_NS) > $(SIM_BUILD)/h$$size/$${run//[=+,]/_}.log 2>&1; \
-	    grep -v "^- " $(SIM_BUILD)/h$$size/$${run//[=+,]/_}.log | tail -n 1 | grep -qx "BENCH PASS"; \
-	  done; \
+	    $(filter-out rtl/nnd.sv,$(RTL_FILES)) $(SIM_BUILD)/h$$size/nnd.sv $(BENCH_FILES) \
+	    > $(SIM_BUILD)/h$$size/build.log 2>&1 & \
+	done; \
+	wait; \
+	for size in $(BENCH_SIZES); do \
+	  [ -x $(SIM_BUILD)/h$$size/obj/V$(BENCH_TOP) ] || { tail -n 20 $(SIM_BUILD)/h$$size/build.log; exit 1; }; \
 	done
+	for size in $(BENCH_SIZES); do \
+	  for run in $(BENCH_RUNS); do \
+	    while [ $$(jobs -rp | wc -l) -ge $(THREADS) ]; do wait -n || true; done; \
+	    log=$(SIM_BUILD)/h$$size/$${run//[=+,]/_}.log; \
+	    rm -f $$log; \
+	    $(SIM_BUILD)/h$$size/obj/V$(BENCH_TOP) $${run//,/ } +period_ns=$(PERIOD_NS) > $$log 2>&1 & \
+	  done; \
+	done; \
+	wait; \
+	failed=0; \
+	for size in $(BENCH_SIZES); do \
+	  for run in $(BENCH_RUNS); do \
+	    log=$(SIM_BUILD)/h$$size/$${run//[=+,]/_}.log; \
+	    if grep -v "^- " $$log | tail -n 1 | grep -qx "BENCH PASS"; then \
+	      echo "== HIDDEN=$$size $$run: passes"; \
+	    else \
+	      echo "== HIDDEN=$$size $$run: fails"; \
+	      failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ]
