@@ -280,9 +280,8 @@ their plusargs (``+test=NAME``).
      - the ECO's cone report: 9 gates cut at 21 base pins, among them
        ``cause_write``, ``irq_enable_write``, ``cause_read`` and
        ``irq_enable_read``, each cut proved by the solver (run 17), and
-       ``nnd_eco2`` signed off. Open: ``nnd_1250_eco2`` misses setup by
-       80.7 ps by sign-off, as the patch's nets in the register file's
-       column run two to six times their half perimeter below M6
+       both ECO 2 levels signed off (run 18, setup +27.6 ps at 909 ps and
+       +8.5 ps at 800 ps)
    * - V2
      - A pass's first LLR comes about 20 cycles after the previous
        ``PASS_DONE``. With ``CAUSE[6]`` set at once, the early clips of
@@ -318,7 +317,8 @@ their plusargs (``+test=NAME``).
        groups' tie nets count in the nets-rerouted bound, and the edit
        checks that no held net covers a chosen spare.
      - sign-off ``frozen`` with the kept layers (16 of 16) and the
-       nets-rerouted goal (77 of at most 120) on ``nnd_eco2`` (run 16)
+       nets-rerouted goal (67 and 66 of at most 120) on both ECO 2 levels
+       (run 18)
    * - V5
      - The workload's expected LLRs hold about 800 saturated values, so
        after it ``CAUSE`` reads 0x41 and a check of bits 31:6 fails, and

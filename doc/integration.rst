@@ -171,10 +171,9 @@ Release 1.3
 
 Release 1.3 rebuilds both grades from an RTL that holds the output limit
 of ECO 1, with spare cells in the layout. ECO 2 (``CAUSE[6]``
-``LLR_CLIPPED``) is a metal-only change of each grade. It is signed off
-on the 1.1 GHz grade (``nnd_eco2``, run 17), whose views are for use. On
-the 1.25 GHz grade (``nnd_1250_eco2``) it misses setup and slew, so those
-views are not for use.
+``LLR_CLIPPED``) is a metal-only change of each grade, signed off on both
+(``nnd_eco2`` and ``nnd_1250_eco2``, run 18), and the views of all four
+levels are for use.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +197,7 @@ views are not for use.
    * - ``nnd_1250_eco2``, 1.25 GHz
      - the routed ``nnd_1250`` of release 1.3, metal only
      - ``build/nnd_1250_eco2/handoff/``
-     - none (open)
+     - 1.3 with ECO 2
 
 Against release 1.2:
 

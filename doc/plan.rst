@@ -770,10 +770,10 @@ Added logic
   interrupt term. The patch keeps ``cause_clear`` as a named net, so that
   the clear reads the ``CAUSE`` clear strobe.
 
-Four flops and 31 (909 ps) or 27 (800 ps) spare gates in the fourth
-attempt, against the estimate of four flops and 15 gates: the spare flops
-give only QN and the new layer-two registers sit behind a clock gate, so
-the cone needs 8 to 13 inverters and the enable as a multiplexer.
+Four flops and 29 spare gates on each grade in the fifth attempt,
+against the estimate of four flops and 15 gates. The spare flops give
+only QN and the new layer-two registers sit behind a clock gate, so the
+cone needs five or six inverters and the enable as a multiplexer.
 
 ECO steps
 ~~~~~~~~~
@@ -794,17 +794,22 @@ ECO steps
    each setting of the new registers. ``tests/test_eco_cones.py`` fails
    when a refuted query is taken as a proof.
 #. The cone is synthesized again with only the spare types INV, BUF,
-   NAND2, NOR2, AO22 and OAI21 allowed, and with each cut's arrival in the
-   base as its input delay, so that the late cuts (``cause_write`` at
-   706 ps, the old ``ack_rdata[6]`` D at 827 ps, both at 800 ps) come next
-   to the registers. AND2 and OR2 stand once in a group, so with them a
-   cone spread over a dozen groups.
+   NAND2, NOR2, AND2, OR2, AO22 and OAI21 allowed, and with each cut's
+   arrival in the base as its input delay, so that the late cuts
+   (``cause_write`` at 706 ps, the old ``ack_rdata[6]`` D at 827 ps, both
+   at 800 ps) come next to the registers. Without AND2 and OR2 the 800 ps
+   cone needed three AO22 near the register file, which has one group
+   within reach, and its ``cause[6]`` path ran through four gates after
+   ``cause_write``.
 #. Each gate is bound to a free spare of its type, and each new register
    to a spare flop on its clock. An inverter may also take a free NAND2 or
-   NOR2 with both inputs joined. The binding weighs a picosecond of
-   estimated lateness as 200 um of wire, and a net as 3 ps a micron, a
-   figure taken from the routed 800 ps patch. Spares with a pin under
-   another net are left out.
+   NOR2 with both inputs joined. A net's length is its spanning tree over
+   routing distances: below M6 the horizontal layers M2 and M4 are blocked
+   over the macros, so a wire crosses a macro's span only upright on M5
+   and goes round it otherwise (``tests/test_eco_bind.py``). The binding
+   weighs a picosecond of estimated lateness as 200 um of wire, and a net
+   as 3 ps a micron, a figure taken from the routed 800 ps patch. Spares
+   with a pin under another net are left out.
 #. The edit clears dont_touch on the used spares, moves their inputs from
    the tie nets to the cone's nets, and removes the M2 blockages over
    their outputs. A held net over a chosen pin stops the edit, except a
@@ -847,8 +852,8 @@ lists before the first layout:
      - 77 / 94, of which 18 / 22 are tie and scan nets of the used groups
      - at most 120
 
-Results of the fourth attempt
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results of the fifth attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -859,29 +864,37 @@ Results of the fourth attempt
    * - Cone: gates, cuts, proofs (proved / refuted)
      - 9, 21, 19 / 6
      - 8, 21, 16 / 13
-   * - Spares used (INV, NAND2, NOR2, AO22, OAI21, BUF, flops)
-     - 8, 9, 7, 4, 3, 2, 4
-     - 7, 4, 8, 5, 3, 1, 4
+   * - Spares used (INV, NAND2, NOR2, AND2, OR2, AO22, OAI21, flops)
+     - 6, 2, 3, 4, 7, 4, 3, 4
+     - 5, 3, 3, 6, 7, 4, 1, 4
+   * - Spare buffers added by the repair
+     - none
+     - none
    * - Projected setup slack of the new paths at SS
-     - +31.6 ps
-     - -5.7 ps
+     - +84.2 ps
+     - +6.4 ps
    * - Setup at SS after the repair (project's timing)
-     - +21.5 ps
-     - -101.3 ps
+     - +21.3 ps
+     - -7.4 ps
    * - Setup and hold by sign-off
-     - +27.3 ps, +2.8 ps
-     - -80.7 ps (3 endpoints)
+     - +27.6 ps, +2.4 ps
+     - +8.5 ps, +5.2 ps
    * - Slew over 320 ps by sign-off
      - none
-     - 3 pins, worst 411 ps
+     - none
+   * - Nets rerouted (goal at most 120)
+     - 67
+     - 66
 
-All hooks now serve: ``irq_enable_write`` and ``cause_write`` are read
-at their named nets (a branch where they have wires on M6 and above), and
-the third attempt's fault (a cut at the reset net that matched
-``rst | irq_enable_write`` on every pattern) is refuted by the solver.
-What keeps the 800 ps grade from closing is the route: the hooks and the
-changed registers stand in the register file's column (x 95 to 100 um),
-which holds no spare group between y 64 and 90 um, and patch nets there,
-routed on M2 to M5 beside the held wires, run two to six times their half
-perimeter (``cause_read``: 24 um, routed 142 um). The run record of ECO 2
-lists the four attempts.
+The hooks and the changed registers of the register file stand in the
+channel between the sample stores ``u_sample_1_lo`` and ``u_sample_1_hi``
+(x 84 to 100 um), whose pin escapes hold no spare group. Up to the fourth
+attempt the binding measured half perimeters and put the ``cause[6]``
+and read-data logic east of ``u_sample_1_hi``, 23 um from the hooks on
+paper, but the router had to go round the macro's north end, where the
+weight store leaves a gap of 2 um, and ``cause_read`` ran 142 um. With
+routing distances the cone's channel end goes to the groups north of the
+channel (x 95, y 96 and 120), and the layer-two end stays east of the
+macro. The project's timing reads the 800 ps grade 16 ps below sign-off,
+as in the fourth attempt, where it read -101.3 ps against -80.7 ps. The run record of ECO 2
+lists the five attempts.

@@ -327,8 +327,24 @@ SMT solver z3 (``flow/eco_cones.py``). ``tests/test_eco_cones.py`` runs
 the cut on two small netlists in which a decode of twenty inputs never
 fires on the patterns, and checks that the pattern match is refuted and
 the cone reads the named decode instead; it fails when refuted queries
-are taken as proofs. On the fourth attempt sign-off's ``gatesim``,
-``equiv`` and ``rtl`` pass on both ECO 2 layouts (run 17).
+are taken as proofs. Sign-off's ``gatesim``, ``equiv`` and ``rtl`` pass
+on both ECO 2 layouts (runs 17 and 18).
+
+The project's own proof of each ECO 2 final netlist against the patched
+RTL (``make equiv-final``) runs in two jobs. The patched RTL holds
+``llr_bounded`` and ``pass_clipped`` behind layer two's clock gate, while
+their spare flops run on the free clock with the gate's enable as a hold
+multiplexer, and the checker's proof by synthesis stages compares D pins
+by name and cannot pair the two. ``scripts/gate_spare_flops.py``
+therefore writes a middle netlist, the final netlist with those two flops
+behind the gate and the enable tied high in their patch cones. The first
+job proves the patched RTL against the middle netlist with the stages,
+the second the middle netlist against the final one without them. Both
+gave EQUIVALENT on both levels in about 13 s. A copy of the final
+netlist with ``llr_bounded``'s next state broken fails the first job, and
+one with its hold term broken fails the second, each with no answer
+(exit 2), which counts as a failure. These faults were tried once and are
+not a standing test.
 
 Own checks
 ----------
