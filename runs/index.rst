@@ -251,6 +251,24 @@ tree and propagated clocks after it. Area is the standard-cell area without fill
      - 0
      - 0
      - unchanged
+   * - 18 all four levels, ``nnd_eco2`` (fifth attempt)
+     - 095c7d9
+     - sign-off with ``--release``, SIGNOFF PASS (base grades as run 16)
+     - +27.6
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - unchanged
+   * - 18 ``nnd_1250_eco2`` (fifth attempt)
+     - 095c7d9
+     - sign-off with ``--release``, SIGNOFF PASS
+     - +8.5
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - unchanged
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``03_backend_bringup.rst``, ``04_first_signoff.rst``,
@@ -258,8 +276,7 @@ Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``07_signoff_after_bench.rst``, ``08_signoff_new_limits.rst``,
 ``09_closed_layout.rst``, ``10_release.rst``, ``11_grade_endpoints.rst``,
 ``12_grade_mapping.rst``, ``13_release_1_1.rst``, ``14_eco1_attempts.rst``,
-``15_release_1_2.rst``, ``16_release_1_3.rst``, ``17_eco2.rst``.
-``signoff.csv`` holds the figures of the last recorded sign-off of each
-level (``nnd``, ``nnd_1250`` and ``nnd_eco2``; ``nnd_1250_eco2`` is not
-signed off), which
-sign-off's ``record`` check compares against.
+``15_release_1_2.rst``, ``16_release_1_3.rst``, ``17_eco2.rst``,
+``18_eco2_closed.rst``. ``signoff.csv`` holds the figures of the last
+recorded sign-off of each of the four levels, which sign-off's ``record``
+check compares against.
