@@ -152,9 +152,10 @@ the 273 windows at 909 ps and 110 at 800 ps. On the ECO layouts 41 of the
 800 ps.
 
 CI (``.ci/run``) passed its 17 steps on a clean clone of 8168610 in
-1,361 s of step time, beside this run. The bench at ``HIDDEN`` 3 and 4
-now builds both sizes side by side and took 459 s, against 756 s in
-run 17.
+1,361 s of step time, beside this run, and on a clean clone of 059189f
+(this record's commit but for this paragraph) in 1,372 s on an otherwise
+idle machine. The bench at ``HIDDEN`` 3 and 4 now builds both sizes side
+by side and took 459 and 466 s, against 756 s in run 17.
 
 What went unchecked
 -------------------
