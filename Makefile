@@ -241,7 +241,7 @@ ci-early: $(if $(ECO_BASE),$(BUILD)/10_edit.def,$(BUILD)/6_dplace.def)
 # the layout are skipped, and every other step still runs, so that all
 # results are known. A step that fails while signoff/open_steps lists its
 # name counts as open (a row LEVEL:STEP), as does the command's own OPEN
-# verdict. The command's own rows stay in signoff/pending, whose keys must
+# verdict. The command's own rows stay in tb/pending, whose keys must
 # name its checks.
 # The command runs with --release unless SIGNOFF_RELEASE is 0, so its PASS
 # is also the release verdict.

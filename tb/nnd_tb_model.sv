@@ -12,6 +12,8 @@ package nnd_tb_model;
   byte model_e [POSITIONS];
   byte model_llr [POSITIONS];
   byte model_plain [POSITIONS];   // sat6(y - E) before the pass limit
+  bit  model_bounded [POSITIONS]; // y - E lay beyond the pass's bound
+  bit  model_clipped;             // some LLR of the pass bounded
   int  model_hidden_value [5][POSITIONS];
 
   function automatic int field_signed(weight_set_t set, int low, int width);
@@ -47,6 +49,13 @@ package nnd_tb_model;
     if (value < -limit)
       return -limit;
     return value;
+  endfunction
+
+  // Judged on y - E before the cut, so a value at a bound is not bounded.
+  function automatic bit beyond(int value, int limit);
+    if (limit == 0)
+      return value > 31 || value < -32;
+    return value > limit || value < -limit;
   endfunction
 
   // Division by 2^shift, nearest, halves away from zero, then saturation.
@@ -104,14 +113,20 @@ package nnd_tb_model;
       end
 
     // LAYER TWO AND OUTPUT
+    model_clipped = 0;
     for (int n = 0; n < POSITIONS; n++) begin
       int total = b2;
+      int difference;
       for (int k = 0; k < hidden; k++)
         for (int t = 0; t < 3; t++)
           if (n + t - 1 >= 0 && n + t - 1 < POSITIONS)
             total += w2[k][t] * model_hidden_value[k][n + t - 1];
-      model_plain[n] = byte'(saturate(round_shift(total, s2) - int'(model_e[n])));
+      difference = round_shift(total, s2) - int'(model_e[n]);
+      model_plain[n] = byte'(saturate(difference));
       model_llr[n] = byte'(bound(int'(model_plain[n]), limit));
+      model_bounded[n] = beyond(difference, limit);
+      if (model_bounded[n])
+        model_clipped = 1;
     end
   endfunction
 
