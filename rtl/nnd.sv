@@ -282,6 +282,7 @@ module nnd #(
   logic        pass_active;
   logic        loading;
   logic        pass_done;
+  logic        llr_clipped;
   logic        sector_full;
   logic        sector_dropped;
   logic        sector_aborted;
@@ -369,6 +370,7 @@ module nnd #(
     .llr_valid (pipeline_valid),
     .llr_last  (pipeline_last),
     .llr_data  (pipeline_data),
+    .llr_clipped (llr_clipped),
     .busy      (busy)
   );
 
@@ -442,6 +444,7 @@ module nnd #(
     .loading         (loading),
     .pass_set        (pass_set),
     .pass_done       (pass_done),
+    .llr_clipped     (llr_clipped),
     .sector_full     (sector_full),
     .sector_dropped  (sector_dropped),
     .sector_aborted  (sector_aborted),

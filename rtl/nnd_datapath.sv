@@ -23,6 +23,7 @@ module nnd_datapath #(
   output logic                   llr_valid,
   output logic                   llr_last,
   output logic [5:0]             llr_data,
+  output logic                   llr_clipped,
   output logic                   busy
 );
 
@@ -96,6 +97,7 @@ module nnd_datapath #(
     .llr_valid    (llr_valid),
     .llr_last     (llr_last),
     .llr_data     (llr_data),
+    .llr_clipped  (llr_clipped),
     .busy         (layer2_busy)
   );
 

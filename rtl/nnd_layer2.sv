@@ -19,6 +19,7 @@ module nnd_layer2 #(
   output logic                   llr_valid,
   output logic                   llr_last,
   output logic [5:0]             llr_data,
+  output logic                   llr_clipped,   // some LLR of the pass so far bounded, this one included
   output logic                   busy
 );
 
@@ -39,6 +40,8 @@ module nnd_layer2 #(
   logic signed [6:0]             lower;
   (* keep *) logic               below_lower;  // ECO hook
   (* keep *) logic               above_upper;  // ECO hook
+  logic                          llr_bounded;
+  logic                          pass_clipped;
   logic                          center_valid;
   logic                          center_first;
   logic                          center_last;
@@ -109,6 +112,20 @@ module nnd_layer2 #(
       llr_data <= upper[5:0];
     else
       llr_data <= difference[5:0];
+
+  // CLIPPED LLRS
+  // The pass flag is cleared at the pass's last LLR, where the register file
+  // has just read it, which leaves it clear at the next pass's first LLR.
+  always_ff @(posedge clk)
+    llr_bounded <= below_lower || above_upper;
+
+  always_ff @(posedge clk)
+    if (rst || (llr_valid && llr_last))
+      pass_clipped <= 1'b0;
+    else if (llr_valid && llr_bounded)
+      pass_clipped <= 1'b1;
+
+  assign llr_clipped = llr_valid && (pass_clipped || llr_bounded);
 
   // POSITION FLAGS
   always_ff @(posedge clk) begin

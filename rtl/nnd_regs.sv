@@ -53,6 +53,7 @@ module nnd_regs #(
 
   // EVENTS
   input  logic        pass_done,
+  input  logic        llr_clipped,
   input  logic        sector_full,
   input  logic        sector_dropped,
   input  logic        sector_aborted,
@@ -84,10 +85,13 @@ module nnd_regs #(
   logic        overflow;
   logic        conflict;
   logic [3:0]  access_set;
-  logic [5:0]  cause;
-  logic [5:0]  cause_set;
-  logic [5:0]  cause_clear;
-  logic [5:0]  irq_enable;
+  logic [6:0]  cause;
+  logic [6:0]  cause_set;
+  logic [6:0]  irq_enable;
+
+  // The clear of CAUSE stays a named net, so that a metal-only change reads
+  // the clear strobe instead of a decode of its own.
+  (* keep *) logic [6:0] cause_clear;
   logic [31:0] register_rdata;
 
   // Register selects stay named nets, so that a metal-only ECO can tap them.
@@ -205,13 +209,15 @@ module nnd_regs #(
     if (rst)
       irq_enable <= '0;
     else if (irq_enable_write)
-      irq_enable <= req_wdata[5:0];
+      irq_enable <= req_wdata[6:0];
   end
 
   // CAUSE
   // A new event wins over a clear in the same cycle.
-  assign cause_set = {conflict, overflow, sector_aborted, sector_dropped, sector_full, pass_done};
-  assign cause_clear = cause_write ? req_wdata[5:0] : '0;
+  // LLR_CLIPPED belongs to the pass whose end sets PASS_DONE in the same edge.
+  assign cause_set = {pass_done && llr_clipped, conflict, overflow, sector_aborted, sector_dropped, sector_full,
+                      pass_done};
+  assign cause_clear = cause_write ? req_wdata[6:0] : '0;
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -1,13 +1,10 @@
 import importlib.util
 import os
 import random
-import shutil
-import subprocess
 
 import pytest
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
-MODEL_PATCH = os.path.join(ROOT, "eco", "llr_clipped_model.patch")
 POSITIONS = 4608
 
 
@@ -18,20 +15,10 @@ def load_module(path, name):
     return module
 
 
+# The model with CAUSE[6] LLR_CLIPPED, as the register description gives it.
 @pytest.fixture(scope="module")
-def released():
-    return load_module(os.path.join(ROOT, "model", "nnd_model.py"), "nnd_model_released")
-
-
-@pytest.fixture(scope="module")
-def patched(tmp_path_factory):
-    copy = tmp_path_factory.mktemp("patched")
-    shutil.copytree(os.path.join(ROOT, "model"), copy / "model")
-    with open(MODEL_PATCH) as patch:
-        result = subprocess.run(["patch", "--no-backup-if-mismatch", "-s", "-p1", "-d", str(copy)],
-                                stdin=patch, capture_output=True, text=True)
-    assert result.returncode == 0, result.stdout + result.stderr
-    return load_module(copy / "model" / "nnd_model.py", "nnd_model_clipped")
+def model():
+    return load_module(os.path.join(ROOT, "model", "nnd_model.py"), "nnd_model_clipped")
 
 
 def bias_set(model, b2):
@@ -82,20 +69,20 @@ def random_pass(seed):
     (2, 1, True),
     (-2, 1, True),
 ])
-def test_is_bounded(patched, difference, limit, expected):
-    assert patched.is_bounded(difference, limit) is expected
+def test_is_bounded(model, difference, limit, expected):
+    assert model.is_bounded(difference, limit) is expected
 
 
 @pytest.mark.parametrize("limit", range(1, 32))
-def test_bounded_outside_limit(patched, limit):
+def test_bounded_outside_limit(model, limit):
     for difference in range(-63, 63):
-        assert patched.is_bounded(difference, limit) == (abs(difference) > limit)
+        assert model.is_bounded(difference, limit) == (abs(difference) > limit)
 
 
 @pytest.mark.parametrize("limit", [-1, 32])
-def test_limit_outside_field_refused(patched, limit):
+def test_limit_outside_field_refused(model, limit):
     with pytest.raises(ValueError):
-        patched.is_bounded(0, limit)
+        model.is_bounded(0, limit)
 
 
 # FLAG OF A PASS
@@ -113,9 +100,9 @@ def test_limit_outside_field_refused(patched, limit):
     (-6, 5, -5, True),
     (0, 1, 0, False),
 ])
-def test_first_iteration_pass(patched, b2, limit, llr, clipped):
+def test_first_iteration_pass(model, b2, limit, llr, clipped):
     zeros = [0] * POSITIONS
-    values, flag = patched.detect_clipped(zeros, zeros, zeros, bias_set(patched, b2), 3, first=True, limit=limit)
+    values, flag = model.detect_clipped(zeros, zeros, zeros, bias_set(model, b2), 3, first=True, limit=limit)
     assert values == [llr] * POSITIONS
     assert flag is clipped
 
@@ -131,9 +118,9 @@ def test_first_iteration_pass(patched, b2, limit, llr, clipped):
     (10, -22, 0, 31, True),
     (10, -30, 5, 5, True),
 ])
-def test_pass_with_extrinsic(patched, b2, extrinsic, limit, llr, clipped):
+def test_pass_with_extrinsic(model, b2, extrinsic, limit, llr, clipped):
     zeros = [0] * POSITIONS
-    values, flag = patched.detect_clipped(zeros, zeros, [extrinsic] * POSITIONS, bias_set(patched, b2), 3,
+    values, flag = model.detect_clipped(zeros, zeros, [extrinsic] * POSITIONS, bias_set(model, b2), 3,
                                           limit=limit)
     assert values == [llr] * POSITIONS
     assert flag is clipped
@@ -141,24 +128,24 @@ def test_pass_with_extrinsic(patched, b2, extrinsic, limit, llr, clipped):
 
 # A pass whose only bounded LLRs are its first four, or its last one.
 @pytest.mark.parametrize("positions", [[0, 1, 2, 3], [POSITIONS - 1]])
-def test_flag_from_single_positions(patched, positions):
+def test_flag_from_single_positions(model, positions):
     samples_a = [(n % 5) - 2 for n in range(POSITIONS)]
     for n in positions:
         samples_a[n] = 10
     zeros = [0] * POSITIONS
-    trace = patched.detect_trace(samples_a, zeros, zeros, sample_set(patched), 3, first=True, limit=5)
+    trace = model.detect_trace(samples_a, zeros, zeros, sample_set(model), 3, first=True, limit=5)
     assert [n for n in range(POSITIONS) if trace["bounded"][n]] == positions
     assert trace["clipped"]
     assert all(trace["llr"][n] == 5 for n in positions)
     assert -5 in trace["llr"]
-    quiet = patched.detect_trace(samples_a, zeros, zeros, sample_set(patched), 3, first=True, limit=0)
+    quiet = model.detect_trace(samples_a, zeros, zeros, sample_set(model), 3, first=True, limit=0)
     assert not quiet["clipped"]
 
 
 @pytest.mark.parametrize("limit", [0, 1, 5, 31])
-def test_flag_follows_the_cut(patched, limit):
+def test_flag_follows_the_cut(model, limit):
     samples_a, samples_b, extrinsic = random_pass(limit + 100)
-    trace = patched.detect_trace(samples_a, samples_b, extrinsic, sample_set(patched), 3, limit=limit)
+    trace = model.detect_trace(samples_a, samples_b, extrinsic, sample_set(model), 3, limit=limit)
     high = limit if limit else 31
     low = -limit if limit else -32
     for n in range(POSITIONS):
@@ -171,15 +158,17 @@ def test_flag_follows_the_cut(patched, limit):
     assert trace["clipped"]
 
 
-# The patch adds the flag and leaves every LLR as released.
+# The flag leaves every LLR as the output stage gives it: detect and
+# detect_clipped agree, and each LLR is y - E saturated and bounded.
 @pytest.mark.parametrize("limit", [0, 7, 31])
-def test_llrs_unchanged(released, patched, limit):
+def test_llrs_unchanged(model, limit):
     samples_a, samples_b, extrinsic = random_pass(limit)
     for first in (False, True):
-        expected = released.detect(samples_a, samples_b, extrinsic, sample_set(released), 3, first=first,
-                                   limit=limit)
-        values, _ = patched.detect_clipped(samples_a, samples_b, extrinsic, sample_set(patched), 3, first=first,
+        trace = model.detect_trace(samples_a, samples_b, extrinsic, sample_set(model), 3, first=first,
+                                     limit=limit)
+        values, _ = model.detect_clipped(samples_a, samples_b, extrinsic, sample_set(model), 3, first=first,
                                            limit=limit)
-        assert values == expected
-        assert patched.detect(samples_a, samples_b, extrinsic, sample_set(patched), 3, first=first,
-                              limit=limit) == expected
+        assert values == trace["llr"]
+        assert values == [model.bound(model.sat6(d), limit) for d in trace["difference"]]
+        assert model.detect(samples_a, samples_b, extrinsic, sample_set(model), 3, first=first,
+                              limit=limit) == values
