@@ -99,17 +99,34 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 
-# SRAM CLOCK PINS OFF
-# The tree builder would give the SRAMs a tree of their own, balanced apart
-# from the registers. Their clock pins are taken off before the tree and hung
-# on the register tree after it.
+# SRAM CLOCK GATES OFF
+# Each SRAM's clock pin is driven by the clock gate of its wrapper, which
+# passes an edge only in the cycles that access the SRAM. The tree builder
+# would give those gates a tree of their own, balanced apart from the
+# registers. The gates are found as the drivers of the SRAM clock pins, and
+# their clock inputs are taken off before the tree and hung on the register
+# tree after it.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "net [$net getName] has no driver"
+}
+
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        lappend srams $inst
-        [$inst findITerm clk] disconnect
+        set gate [[net_driver [[$inst findITerm clk] getNet]] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            error "the clock pin of [$inst getName] is driven by [$gate getName] ([[$gate getMaster] getName]), not by a clock gate"
+        }
+        lappend srams [list $inst $gate]
+        [$gate findITerm CLK] disconnect
     }
 }
+puts "[llength $srams] SRAM clock gates off the tree"
 
 # ROOT BUFFERS
 # Each clock gets one strong buffer at the south-west corner, next to its
@@ -181,15 +198,6 @@ proc tree_nets {root_net} {
     return $found
 }
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    error "net [$net getName] has no driver"
-}
-
 set tree [tree_nets [[[dict get $roots clk] findITerm Y] getNet]]
 set leaf_depth 0
 foreach entry $tree {
@@ -199,17 +207,16 @@ foreach entry $tree {
     }
 }
 
-# SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the free
-# tree so that its clock comes 0 to 22 ps before the registers that write
-# into it. The SRAM inputs need 55 ps of hold, and each picosecond that their
-# clock comes late is one more to pad there. The buffer first hangs on the
-# nearest net two levels above the register leaves. The nets of the free
-# tree near the pin are then tried in the order of the arrival that they
-# promise, each one timed with each buffer size, and the pair that lands
-# nearest the window's centre is kept.
-set sram_buffer_cell BUFx4_ASAP7_75t_L
-set sram_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# SRAM CLOCK GATES ON THE REGISTER TREE
+# Each SRAM's clock gate stands beside its clock pin and is fed from the free
+# tree so that the pin's clock, the gate's own delay included, comes 0 to
+# 22 ps before the registers that write into the SRAM. The SRAM inputs need
+# 55 ps of hold, and each picosecond that their clock comes late is one more
+# to pad there. The gate keeps the drive that its wrapper gives it. It first
+# hangs on the nearest net two levels above the register leaves. The nets of
+# the free tree near the pin are then tried in the order of the arrival that
+# they promise, each one timed, and the one that lands nearest the window's
+# centre is kept.
 set sram_early 11.0
 set sram_reach 40.0
 set sram_tries 8
@@ -247,33 +254,27 @@ proc driver_arrival {net} {
     clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] clk slow
 }
 
-proc feed_sram {buffer net} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
+proc feed_sram {gate net} {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $net
     estimate_parasitics -placement
 }
 
-set sram_buffer_master [[ord::get_db] findMaster $sram_buffer_cell]
-foreach sram $srams {
+foreach pair $srams {
+    lassign $pair sram gate
+    set gate_master [$gate getMaster]
     set clock_pin [$sram findITerm clk]
     lassign [centre [$clock_pin getBBox]] pin_x pin_y
     lassign [nearest_net $feeds $pin_x $pin_y] feed feed_distance
 
-    # The buffer stands in front of the pin, outside the keep-out.
+    # The gate stands in front of the pin, outside the keep-out.
     set box [$sram getBBox]
     set side [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? -1 : 1}]
-    set x [expr {$pin_x + $side * round(2.0 * $dbu) - ($side < 0 ? [$sram_buffer_master getWidth] : 0)}]
-    set y [expr {min($pin_y, [[$block getCoreArea] yMax] - [$sram_buffer_master getHeight])}]
-
-    set buffer [odb::dbInst_create $block $sram_buffer_master "[$sram getName]_clock_buffer"]
-    set sram_net [odb::dbNet_create $block "[$sram getName]_clock"]
-    $sram_net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $sram_net
-    $clock_pin connect $sram_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    global_connect
+    set x [expr {$pin_x + $side * round(2.0 * $dbu) - ($side < 0 ? [$gate_master getWidth] : 0)}]
+    set y [expr {min($pin_y, [[$block getCoreArea] yMax] - [$gate_master getHeight])}]
+    [$gate findITerm CLK] connect $feed
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
     estimate_parasitics -placement
 
     set sram_pin [get_pins [$sram getName]/clk]
@@ -285,33 +286,30 @@ foreach sram $srams {
         }
     }
     set target [expr {[mean_of $writers] - $sram_early}]
-    set buffer_delay [expr {[clock_arrival $sram_pin clk slow] - [driver_arrival $feed]}]
+    set gate_delay [expr {[clock_arrival $sram_pin clk slow] - [driver_arrival $feed]}]
 
     set candidates {}
     foreach net $free_nets {
         if {[net_distance $net $pin_x $pin_y] <= $feed_distance + $sram_reach * $dbu} {
-            lappend candidates [list [expr {abs([driver_arrival $net] + $buffer_delay - $target)}] $net]
+            lappend candidates [list [expr {abs([driver_arrival $net] + $gate_delay - $target)}] $net]
         }
     }
-    set best [list $feed $sram_buffer_cell]
+    set best $feed
     set best_error [expr {abs([clock_arrival $sram_pin clk slow] - $target)}]
-    foreach cell $sram_buffer_cells {
-        $buffer swapMaster [[ord::get_db] findMaster $cell]
-        foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$sram_tries - 1}]] {
-            set net [lindex $candidate 1]
-            feed_sram $buffer $net
-            set error [expr {abs([clock_arrival $sram_pin clk slow] - $target)}]
-            if {$error < $best_error} {
-                set best [list $net $cell]
-                set best_error $error
-            }
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$sram_tries - 1}]] {
+        set net [lindex $candidate 1]
+        feed_sram $gate $net
+        set error [expr {abs([clock_arrival $sram_pin clk slow] - $target)}]
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
         }
     }
-    lassign $best net cell
-    $buffer swapMaster [[ord::get_db] findMaster $cell]
-    feed_sram $buffer $net
-    puts [format "%s: clock %s fed from %s, %.1f um away, clock %.1f ps before its %d writers' mean (slow)" \
-        [$sram getName] $cell [$net getName] [expr {double([net_distance $net $pin_x $pin_y]) / $dbu}] \
+    feed_sram $gate $best
+    puts [format "%s: clock gate %s (%s, %.1f ps) fed from %s, %.1f um away, clock %.1f ps before its %d writers' mean (slow)" \
+        [$sram getName] [$gate getName] [$gate_master getName] \
+        [expr {[clock_arrival $sram_pin clk slow] - [driver_arrival $best]}] [$best getName] \
+        [expr {double([net_distance $best $pin_x $pin_y]) / $dbu}] \
         [expr {[mean_of $writers] - [clock_arrival $sram_pin clk slow]}] [llength $writers]]
 }
 global_connect

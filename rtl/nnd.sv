@@ -134,6 +134,7 @@ module nnd #(
 
   nnd_sram_256x128 u_sample_0_lo (
     .clk   (clk),
+    .scan_enable (scan_en),
     .ce    (low_ce[0]),
     .we    (low_we[0]),
     .addr  (low_addr[0]),
@@ -143,6 +144,7 @@ module nnd #(
 
   nnd_sram_256x128 u_sample_0_hi (
     .clk   (clk),
+    .scan_enable (scan_en),
     .ce    (high_ce[0]),
     .we    (high_we[0]),
     .addr  (high_addr[0]),
@@ -172,6 +174,7 @@ module nnd #(
 
   nnd_sram_256x128 u_sample_1_lo (
     .clk   (clk),
+    .scan_enable (scan_en),
     .ce    (low_ce[1]),
     .we    (low_we[1]),
     .addr  (low_addr[1]),
@@ -181,6 +184,7 @@ module nnd #(
 
   nnd_sram_256x128 u_sample_1_hi (
     .clk   (clk),
+    .scan_enable (scan_en),
     .ce    (high_ce[1]),
     .we    (high_we[1]),
     .addr  (high_addr[1]),
@@ -197,6 +201,7 @@ module nnd #(
 
   nnd_ext_buffer u_ext_buffer (
     .clk             (clk),
+    .scan_enable     (scan_en),
     .rst             (rst),
     .reset_early     (reset_early),
     .ext_valid       (ext_valid),

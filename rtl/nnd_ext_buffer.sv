@@ -1,6 +1,7 @@
 // Decoder port and the two-frame extrinsic buffer that passes read from.
 module nnd_ext_buffer (
   input  logic         clk,
+  input  logic         scan_enable,
   input  logic         rst,
   input  logic         reset_early,
 
@@ -122,6 +123,7 @@ module nnd_ext_buffer (
 
   nnd_sram_256x128 u_ext_0 (
     .clk   (clk),
+    .scan_enable (scan_enable),
     .ce    (ce[0]),
     .we    (we[0]),
     .addr  (addr[0]),
@@ -131,6 +133,7 @@ module nnd_ext_buffer (
 
   nnd_sram_256x128 u_ext_1 (
     .clk   (clk),
+    .scan_enable (scan_enable),
     .ce    (ce[1]),
     .we    (we[1]),
     .addr  (addr[1]),

@@ -130,6 +130,7 @@ module nnd_weights #(
 
   nnd_sram_64x256 u_weight_store (
     .clk   (clk),
+    .scan_enable (scan_enable),
     .ce    (store_ce),
     .we    (store_we),
     .addr  (store_addr),
