@@ -28,9 +28,8 @@ $(SCAN_SIM)/cells_%.v: $(SCAN_KIT_MODELS)
 	mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
 
-# The stitch stage, or an ECO's edit stage, writes the chain list beside its
-# database.
-$(BUILD)/reports/scan_chains.txt: $(SCAN_CHAINS_FROM) ;
+# The stitch stage writes the chain list beside its database.
+$(BUILD)/reports/scan_chains.txt: $(BUILD)/5_stitch.odb ;
 
 $(SCAN_DIR)/nnd_scan_probes.svh: $(SCAN_NETLIST) tb/nnd_scan_probes.tcl
 	mkdir -p $(@D)

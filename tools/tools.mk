@@ -2,7 +2,6 @@
 SYNTH       ?= gatesyn
 SYNTH_RUN    = $(SYNTH) tools/synth.tcl
 SYNTH_REF    = $(SYNTH) ref
-SPARE_MAP_RUN = $(SYNTH) tools/eco_map.tcl
 
 # LAYOUT
 PNR         ?= laypnr
