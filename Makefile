@@ -13,7 +13,7 @@ THREADS     ?= 4
 # folder, layout and hand-off views, from the same RTL and scripts. The clock
 # periods are set once, in the configuration's mode vars, and exported here
 # for the constraints, the flow and the testbench.
-LEVELS       = nnd nnd_1250 nnd_eco2 nnd_1250_eco2
+LEVELS       = nnd nnd_1250
 LEVEL       ?= nnd
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 BUILD        = build/$(LEVEL)
@@ -31,23 +31,6 @@ else
 RTL_FILES   := $(wildcard rtl/*.sv)
 RTL_INCLUDES :=
 endif
-
-# FUNCTIONAL ECO LEVELS
-# An ECO level patches the routed layout of its base level. Its RTL is a
-# copy of rtl/ with the patches of eco/ applied, so that rtl/ and tb/ stay as
-# released and make still rebuilds the base levels as they were.
-ECO_LEVELS   = nnd_eco2 nnd_1250_eco2
-PATCHED      = build/eco2
-ifneq ($(filter $(LEVEL),$(ECO_LEVELS)),)
-ECO_BASE     = $(LEVEL:_eco2=)
-RTL_FILES   := $(addprefix $(PATCHED)/,$(RTL_FILES))
-endif
-
-# The build folder that holds a level's floorplan and scan stages: its own,
-# or its base level's for an ECO level. The scan chain list comes from the
-# stitch stage, or from an ECO's edit stage, which adds flops to the chains.
-START_BUILD  = $(if $(ECO_BASE),build/$(ECO_BASE),$(BUILD))
-SCAN_CHAINS_FROM = $(if $(ECO_BASE),$(BUILD)/10_edit.odb,$(BUILD)/5_stitch.odb)
 
 SDC_FUNC     = constraints/nnd_func.sdc
 SDC_SHIFT    = constraints/nnd_shift.sdc
@@ -90,7 +73,7 @@ include tools/tools.mk
 include flow/stages.mk
 include flow/backend.mk
 include flow/handoff.mk
-include flow/eco.mk
+include flow/draws.mk
 
 # SYNTHESIS
 .PHONY: all level synth equiv-synth clean levels check-levels FORCE
@@ -98,7 +81,7 @@ include flow/eco.mk
 all:
 	for level in $(LEVELS); do $(MAKE) --no-print-directory level LEVEL=$$level; done
 
-level: synth $(if $(ECO_BASE),eco2,place) final gds
+level: synth place final gds
 
 synth: $(BUILD)/1_synth.v $(BUILD)/1_synth.sdc
 
@@ -145,8 +128,7 @@ check-levels:
 # Each step is a make of its own, run in this order, and the first failure
 # ends the run.
 CI_STEPS       = model-tests check-levels function xcheck bench-sizes synth place layout-checks equiv-placed equiv-fails \
-                 scan early nnd_1250-place nnd_1250-equiv-placed nnd_1250-early \
-                 nnd_eco2-patched-bench eco-early
+                 scan early nnd_1250-place nnd_1250-equiv-placed nnd_1250-early
 CI_TIMES       = build/ci_times.txt
 SIGNOFF_OUT    = build/signoff
 
@@ -171,28 +153,6 @@ ci:
 # The faster grade is placed, proved and held to its limits too.
 ci-nnd_1250-%:
 	$(MAKE) --no-print-directory ci-$* LEVEL=nnd_1250
-
-# The ECO levels: the lock and the patched copy's bench, and the early check
-# on each ECO's edited layout, side by side.
-ci-nnd_eco2-%:
-	$(MAKE) --no-print-directory ci-$* LEVEL=nnd_eco2
-
-ci-eco-early: $(PATCHED)/applied
-	mkdir -p $(SIGNOFF_OUT)
-	status=0; \
-	$(MAKE) --no-print-directory ci-early LEVEL=nnd_eco2 > $(SIGNOFF_OUT)/ci-eco-early-nnd_eco2.txt 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory ci-early LEVEL=nnd_1250_eco2 > $(SIGNOFF_OUT)/ci-eco-early-nnd_1250_eco2.txt 2>&1 \
-	  || status=1; \
-	wait $$first || status=1; \
-	tail -n 1 $(SIGNOFF_OUT)/ci-early-nnd_eco2.log $(SIGNOFF_OUT)/ci-early-nnd_1250_eco2.log; \
-	exit $$status
-
-ci-patched-bench: $(PATCHED)/applied
-	mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench-$(LEVEL) -j $(THREADS) \
-	  | tee $(SIGNOFF_OUT)/ci-bench-$(LEVEL).log
-	tail -n 1 $(SIGNOFF_OUT)/ci-bench-$(LEVEL).log | grep -q "^SIGNOFF PARTIAL"
-	! grep -Eq '"status": "(fail|error)"' $(SIGNOFF_OUT)/ci-bench-$(LEVEL)/report.json
 
 ci-model-tests:
 	test -n "$(wildcard tests/test_*.py)" || { echo "ci: no model tests in tests/"; exit 1; }
@@ -225,7 +185,7 @@ ci-scan: scan-sim test-scan-sim-fails
 
 # PARTIAL is the best verdict of an early run. The report is read as well, so
 # that a failed check under a pending row still fails CI.
-ci-early: $(if $(ECO_BASE),$(BUILD)/10_edit.def,$(BUILD)/6_dplace.def)
+ci-early: $(BUILD)/6_dplace.def
 	mkdir -p $(SIGNOFF_OUT)
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/ci-early-$(LEVEL) -j $(THREADS) \
 	  | tee $(SIGNOFF_OUT)/ci-early-$(LEVEL).log
@@ -247,10 +207,8 @@ ci-early: $(if $(ECO_BASE),$(BUILD)/10_edit.def,$(BUILD)/6_dplace.def)
 # is also the release verdict.
 SIGNOFF_FROM_CLEAN ?= 1
 SIGNOFF_RELEASE  ?= 1
-SIGNOFF_BUILD    = synth $(if $(ECO_BASE),eco2-edit eco2-route eco2-buffer eco2-repair, \
-                   floorplan scan gplace spares stitch place cts route $(if $(filter 1,$(ECO)),eco)) final gds
-SIGNOFF_CHECKS   = signoff-command handoff scan-sim xcheck reports check-floorplan check-slices test-backend-checks \
-                   $(if $(ECO_BASE),equiv-final)
+SIGNOFF_BUILD    = synth floorplan scan gplace spares stitch place cts route $(if $(filter 1,$(ECO)),eco) final gds
+SIGNOFF_CHECKS   = signoff-command handoff scan-sim xcheck reports check-floorplan check-slices test-backend-checks
 SIGNOFF_RTL_ONLY = xcheck
 SIGNOFF_STEPS    = $(SIGNOFF_OUT)/make_signoff_$(LEVEL)
 SIGNOFF_TABLE    = $(SIGNOFF_OUT)/make_signoff_$(LEVEL).txt

@@ -13,7 +13,7 @@ BACKEND_COMMON = flow/corners.tcl flow/constraints.tcl flow/scan_enable.tcl flow
 # ECO=1 puts the ECO round between routing and the final database. It is off
 # unless the routed design has violations left to mend.
 ECO         ?= 0
-FINAL_FROM   = $(if $(ECO_BASE),$(BUILD)/13_repair.odb,$(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB)))
+FINAL_FROM   = $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB))
 
 .PHONY: cts route eco final gds reports endpoints limit-endpoints test-backend-checks picture
 
@@ -56,11 +56,11 @@ $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
 MEASURE_DEF ?= $(FINAL_DEF)
 MEASURE      = $(OPENROAD) -no_splash -exit
 
-reports: $(MEASURE_DEF) $(START_BUILD)/3_scan.odb
+reports: $(MEASURE_DEF) $(BUILD)/3_scan.odb
 	mkdir -p $(REPORTS)
 	status=0; \
 	DEF=$(MEASURE_DEF) $(MEASURE) scripts/report_clocks.tcl > $(REPORTS)/clocks.txt 2>&1 || status=1; \
-	DEF=$(MEASURE_DEF) START_DEF=$(START_BUILD)/3_scan.def $(MEASURE) scripts/check_utilization.tcl \
+	DEF=$(MEASURE_DEF) START_DEF=$(BUILD)/3_scan.def $(MEASURE) scripts/check_utilization.tcl \
 	  > $(REPORTS)/utilization.txt 2>&1 || status=1; \
 	DEF=$(MEASURE_DEF) $(MEASURE) scripts/check_vt.tcl > $(REPORTS)/vt.txt 2>&1 || status=1; \
 	DEF=$(MEASURE_DEF) SLOTS=$(REPORTS)/slices.tsv $(CHECK_SLICES) > $(REPORTS)/slices_routed.txt 2>&1 || status=1; \
@@ -110,22 +110,7 @@ test-backend-checks: $(FINAL_DEF)
 	! $(call handoff_liberty_check,ss,$(CASE_LOGS)/liberty_fe_valid_untimed.lib,$(CASE_LOGS)) \
 	  > $(CASE_LOGS)/liberty_fe_valid_untimed.log 2>&1
 	grep -q "^FAIL liberty ss: no timed setup path from r_fe_valid into fe_valid" $(CASE_LOGS)/liberty_fe_valid_untimed.log
-ifneq ($(ECO_BASE),)
-	# On an ECO layout the spare check must fail without the ECO's list of
-	# used spares, and with a free spare added to that list.
-	! DEF=$(FINAL_DEF) START_DEF=$(START_BUILD)/3_scan.def CHAINS=$(REPORTS)/scan_chains.txt SLOTS=$(REPORTS)/slices.tsv \
-	  $(CHECK_FLOORPLAN) > $(CASE_LOGS)/spares_used_unlisted.log 2>&1
-	grep -q "is not on a tie of group" $(CASE_LOGS)/spares_used_unlisted.log
-	cat $(ECO_USED_SPARES) > $(CASE_LOGS)/spares_used_extra.txt
-	awk -F'\t' '$$1 == "spare" && $$8 == "-" {print $$2}' $(ECO_WORK)/places.tsv | grep -vxF -f $(CASE_LOGS)/spares_used_extra.txt \
-	  | head -n 1 >> $(CASE_LOGS)/spares_used_extra.txt
-	! DEF=$(FINAL_DEF) START_DEF=$(START_BUILD)/3_scan.def CHAINS=$(REPORTS)/scan_chains.txt SLOTS=$(REPORTS)/slices.tsv \
-	  USED_SPARES=$(CASE_LOGS)/spares_used_extra.txt $(CHECK_FLOORPLAN) > $(CASE_LOGS)/spares_used_extra.log 2>&1
-	grep -q "is used by the ECO but still on a tie of group" $(CASE_LOGS)/spares_used_extra.log
-	@echo "backend checks: 13 bad inputs caught"
-else
 	@echo "backend checks: 11 bad inputs caught"
-endif
 
 
 # README PICTURE

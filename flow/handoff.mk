@@ -127,9 +127,9 @@ $(HANDOFF_CHAINS): $(HANDOFF_FROM_DB) $(REPORTS)/scan_chains.txt flow/handoff_sc
 
 # SPARE CELLS
 # The list of spare cells for later ECOs: name, cell, place, for flops the
-# clock port, and whether an ECO of this level uses it.
+# clock port, and whether an ECO uses it (none at this revision).
 $(HANDOFF_SPARES): $(HANDOFF_FROM_DB) flow/handoff_spares.tcl
-	$(call handoff_step,spares,IN_DB=$< OUT_SPARES=$@ $(if $(ECO_BASE),USED_SPARES="$(ECO_USED_SPARES)") \
+	$(call handoff_step,spares,IN_DB=$< OUT_SPARES=$@ \
 	  $(PNR_RUN) flow/handoff_spares.tcl)
 
 # CHECKS

@@ -73,12 +73,9 @@ CHECK_DEF   ?= $(BUILD)/6_dplace.def
 CHECK_FLOORPLAN = $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 CHECK_SLICES    = $(OPENROAD) -no_splash -exit scripts/check_slices.tcl
 
-# An ECO layout's check reads the ECO's lists of the spares that it uses.
-ECO_USED_SPARES = $(REPORTS)/eco2_used.txt $(REPORTS)/eco2_buffer_used.txt
-
-check-floorplan: $(CHECK_DEF) $(START_BUILD)/3_scan.odb
-	DEF=$(CHECK_DEF) START_DEF=$(START_BUILD)/3_scan.def CHAINS=$(REPORTS)/scan_chains.txt SLOTS=$(REPORTS)/slices.tsv \
-	  $(if $(ECO_BASE),USED_SPARES="$(ECO_USED_SPARES)") $(CHECK_FLOORPLAN)
+check-floorplan: $(CHECK_DEF) $(BUILD)/3_scan.odb
+	DEF=$(CHECK_DEF) START_DEF=$(BUILD)/3_scan.def CHAINS=$(REPORTS)/scan_chains.txt SLOTS=$(REPORTS)/slices.tsv \
+	  $(CHECK_FLOORPLAN)
 
 check-slices: $(CHECK_DEF)
 	DEF=$(CHECK_DEF) SLOTS=$(REPORTS)/slices.tsv $(CHECK_SLICES)
@@ -114,9 +111,9 @@ test-layout-checks: $(FLOORPLAN_DB) $(DPLACE_DB)
 	  CHAINS=$(CASES)/floorplan_chain_on_synchronizer.txt SLOTS=$(CASES)/slices_slots.tsv $(CHECK_FLOORPLAN) \
 	  > $(CASE_LOGS)/floorplan_chain.log 2>&1
 	grep -q "ends on synchronizer first stage" $(CASE_LOGS)/floorplan_chain.log
-	DEF=$(BUILD)/6_dplace.def START_DEF=$(START_BUILD)/3_scan.def CHAINS=$(REPORTS)/scan_chains.txt \
+	DEF=$(BUILD)/6_dplace.def START_DEF=$(BUILD)/3_scan.def CHAINS=$(REPORTS)/scan_chains.txt \
 	  SLOTS=$(REPORTS)/slices.tsv $(CHECK_FLOORPLAN) > $(CASE_LOGS)/floorplan_spares_good.log 2>&1
-	! DEF=$(BUILD)/6_dplace.def START_DEF=$(START_BUILD)/3_scan.def CHAINS=$(REPORTS)/scan_chains.txt \
+	! DEF=$(BUILD)/6_dplace.def START_DEF=$(BUILD)/3_scan.def CHAINS=$(REPORTS)/scan_chains.txt \
 	  SLOTS=$(REPORTS)/slices.tsv CASE=$(CASES)/spares_group_missing.tcl $(CHECK_FLOORPLAN) \
 	  > $(CASE_LOGS)/spares_group_missing.log 2>&1
 	grep -q "no spare group within" $(CASE_LOGS)/spares_group_missing.log

@@ -5,7 +5,7 @@
 
 SPARES.tsv is the spare stage's list (reports/spares.tsv). Each cell is
 written as a box of its place, and each macro of the DEF as its outline,
-in the format of flow/eco_picture.py.
+in the format of flow/box_picture.py.
 """
 
 import re

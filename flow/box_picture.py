@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Picture of an ECO: macros, new cells and rerouted wires over the die.
+"""Picture of marked boxes over the die: macros, cells (such as spares) and wires.
 
-  eco_picture.py FINAL.gds BOXES.tsv OUT.png
+  box_picture.py FINAL.gds BOXES.tsv OUT.png
 """
 
 import sys
