@@ -81,6 +81,9 @@ test-backend-checks: $(FINAL_DEF)
 	! DEF=$(FINAL_DEF) CASE=$(BACKEND_CASES)/clocks_axi_root_slow.tcl $(MEASURE) scripts/report_clocks.tcl \
 	  > $(CASE_LOGS)/clocks_axi_root_slow.log 2>&1
 	grep -q "^FAIL axi_clk slow mean" $(CASE_LOGS)/clocks_axi_root_slow.log
+	! DEF=$(FINAL_DEF) CASE=$(BACKEND_CASES)/clocks_sram_gate_slow.tcl $(MEASURE) scripts/report_clocks.tcl \
+	  > $(CASE_LOGS)/clocks_sram_gate_slow.log 2>&1
+	grep -q "^FAIL u_sample_0_lo.u_macro clock at slow: .* ps, -[0-9.]* ps before" $(CASE_LOGS)/clocks_sram_gate_slow.log
 	! DEF=$(FINAL_DEF) START_DEF=$(BACKEND_CASES)/utilization_start_low.def $(MEASURE) scripts/check_utilization.tcl \
 	  > $(CASE_LOGS)/utilization_start_low.log 2>&1
 	grep -q "^FAIL starting utilization 41" $(CASE_LOGS)/utilization_start_low.log
@@ -110,7 +113,7 @@ test-backend-checks: $(FINAL_DEF)
 	! $(call handoff_liberty_check,ss,$(CASE_LOGS)/liberty_fe_valid_untimed.lib,$(CASE_LOGS)) \
 	  > $(CASE_LOGS)/liberty_fe_valid_untimed.log 2>&1
 	grep -q "^FAIL liberty ss: no timed setup path from r_fe_valid into fe_valid" $(CASE_LOGS)/liberty_fe_valid_untimed.log
-	@echo "backend checks: 11 bad inputs caught"
+	@echo "backend checks: 12 bad inputs caught"
 
 
 # README PICTURE

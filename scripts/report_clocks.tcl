@@ -19,6 +19,13 @@ set skew_limit 80.0
 set port_window 40.0
 set axi_offset_limit 30.0
 
+# Each SRAM's clock pin comes 0 to 22 ps before the mean of the registers that
+# write into it, at SS, and its transition stays inside the macro view's
+# clock-slew tables (9 to 227 ps), which sign-off's clock slew limit does not
+# cover.
+set sram_early_window {0.0 22.0}
+set sram_slew_limit 227.0
+
 # INPUTS
 # DEF is the routed design. CASE, if set, is a script that alters the loaded
 # design before it is measured, for the bad inputs under tests/cases.
@@ -119,6 +126,75 @@ foreach corner {slow fast} {
                 [get_full_name [get_property [lindex $paths 0] endpoint]]]
         }
         verdict [format "%s to %s hold at %s, worst slack %.1f ps" $from $to $corner $slack] $faults
+    }
+}
+
+# SRAM CLOCKS
+# Each SRAM's clock pin is driven by its own clock gate. At SS: the pin's
+# arrival against its writers, its transition, and the gate's enable check
+# at the gate's clock pin. At FF: the SRAM inputs' hold and the enable's
+# hold.
+proc worst_path {to delay corner} {
+    set paths [find_timing_paths -to $to -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        return ""
+    }
+    return [lindex $paths 0]
+}
+
+set srams [get_cells -filter "ref_name =~ fakeram*" *]
+if {![llength $srams]} {
+    verdict "SRAM clocks" [list "no SRAM found"]
+}
+foreach sram $srams {
+    set name [get_full_name $sram]
+    set pin [get_pins $name/clk]
+    set faults {}
+    set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {[llength $gate] != 1 || ![string match ICG* [get_property $gate ref_name]]} {
+        verdict "$name clock" [list "the clock pin is not driven by a clock gate"]
+        continue
+    }
+    set gate_name [get_full_name $gate]
+    set inputs [get_pins -of_objects $sram -filter "direction == input"]
+    set writers {}
+    foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+        if {![get_property $start is_port] && ![catch {clock_arrival $start clk slow} arrival]} {
+            lappend writers $arrival
+        }
+    }
+    if {![llength $writers]} {
+        verdict "$name clock" [list "no register writes into it"]
+        continue
+    }
+    set arrival [clock_arrival $pin clk slow]
+    set early [expr {[mean_of $writers] - $arrival}]
+    set slew [expr {[get_property $pin slew_max] + 0.0}]
+    lassign $sram_early_window early_min early_max
+    if {$early < $early_min || $early > $early_max} {
+        lappend faults [format "clock %.1f ps before its writers' mean, window %.0f to %.0f ps" $early $early_min $early_max]
+    }
+    if {$slew > $sram_slew_limit} {
+        lappend faults [format "clock transition %.1f ps, limit %.0f" $slew $sram_slew_limit]
+    }
+    verdict [format "%s clock at slow: %.1f ps, %.1f ps before its %d writers' mean, transition %.1f ps (gate %s)" \
+        $name $arrival $early [llength $writers] $slew [get_property $gate ref_name]] $faults
+
+    foreach {what to delay corner} [list \
+        "enable setup" [get_pins $gate_name/ENA] max slow \
+        "enable hold" [get_pins $gate_name/ENA] min fast \
+        "input hold" $inputs min fast] {
+        set path [worst_path $to $delay $corner]
+        if {$path eq ""} {
+            verdict "$name $what at $corner" [list "no timed path"]
+            continue
+        }
+        set slack [get_property $path slack]
+        set faults {}
+        if {$slack < 0} {
+            lappend faults [format "slack %.1f ps at %s" $slack [get_full_name [get_property $path endpoint]]]
+        }
+        verdict [format "%s %s at %s, worst slack %.1f ps" $name $what $corner $slack] $faults
     }
 }
 
