@@ -201,13 +201,13 @@ on every write. Every register resets with the core reset.
      - RW1C
      - [0] ``PASS_DONE``, [1] ``SECTOR_FULL``, [2] ``SECTOR_DROPPED``,
        [3] ``SECTOR_ABORTED``, [4] ``QUEUE_OVERFLOW``,
-       [5] ``WEIGHT_CONFLICT``, [6] ``LLR_CLIPPED`` (ECO 2 levels only).
+       [5] ``WEIGHT_CONFLICT``, [6] ``LLR_CLIPPED``.
        Writing 1 clears a bit. A bit that is set and cleared in the same
        cycle stays set.
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
-     - [5:0] as ``CAUSE``, and [6] on the ECO 2 levels; ``irq`` is high
+     - [6:0] as ``CAUSE``; ``irq`` is high
        while ``CAUSE & IRQ_ENABLE`` is not zero, and follows a change of
        either within 4 ``clk`` cycles
    * - 0x014
@@ -258,7 +258,7 @@ read-only registers are ignored with OKAY.
        by a queued command or by the pass that is loading its weights
    * - ``LLR_CLIPPED``
      - a pass emits ``llr_last`` after bounding at least one of its LLRs
-       (ECO 2 levels only, see "Clipped LLRs")
+       (see "Clipped LLRs")
 
 Weight sets
 -----------
@@ -314,9 +314,7 @@ positions 0 to 4607.
 
 rsat(v, s) divides v by 2^s, rounds to the nearest integer with ties away
 from zero, and saturates to [-32, 31]. sat saturates to [-32, 31]. Sums are
-exact. The Python model in ``model/`` is the reference for every bit, and
-with the patches of ``eco/`` applied it is the reference of the ECO 2
-levels.
+exact. The Python model in ``model/`` is the reference for every bit.
 
 Output limit
 ------------
@@ -343,10 +341,11 @@ LLR of that pass lies in [-L, L], so -32 appears only in a pass with
 Clipped LLRs
 ------------
 
-The ECO 2 levels (``nnd_eco2`` and ``nnd_1250_eco2``) add ``CAUSE[6]``
-``LLR_CLIPPED`` and ``IRQ_ENABLE[6]``, so that software can tune ``LIMIT``
-and the shifts. Both bits are reserved in the base levels of release 1.3
-and in every earlier release.
+``CAUSE[6]`` ``LLR_CLIPPED`` and ``IRQ_ENABLE[6]`` let software tune
+``LIMIT`` and the shifts. They came as ECO 2, a metal-only change of
+release 1.3 (levels ``nnd_eco2`` and ``nnd_1250_eco2``), and are part of
+the RTL of both grades from release 1.4 on. Both bits are reserved in the
+base levels of release 1.3 and in every earlier release.
 
 An LLR that the block emits (``llr_valid`` high) is bounded when y - x_E
 lies outside [-32, 31] with ``LIMIT`` = 0, or outside [-L, L] with

@@ -17,3 +17,10 @@ vars = { CLK_PERIOD_PS = "909", AXI_CLK_PERIOD_PS = "1818" }
 name = "shift"
 sdc = ["constraints/nnd_shift.sdc"]
 vars = { SHIFT_PERIOD_PS = "10000" }
+
+# Revision 1.4's power goal at 1.1 GHz on the workload: the SRAM clocks are
+# gated by their accesses. A target of the revision, not a limit of the
+# specification.
+[[goal]]
+figure = "power_mw"
+max = 42.0
