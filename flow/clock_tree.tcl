@@ -212,14 +212,21 @@ foreach entry $tree {
 # tree so that the pin's clock, the gate's own delay included, comes 0 to
 # 22 ps before the registers that write into the SRAM. The SRAM inputs need
 # 55 ps of hold, and each picosecond that their clock comes late is one more
-# to pad there. The gate keeps the drive that its wrapper gives it. It first
-# hangs on the nearest net two levels above the register leaves. The nets of
-# the free tree near the pin are then tried in the order of the arrival that
-# they promise, each one timed, and the one that lands nearest the window's
-# centre is kept.
-set sram_early 11.0
-set sram_reach 40.0
-set sram_tries 8
+# to pad there. The gate first hangs on the nearest net two levels above the
+# register leaves. The nets of the free tree near the pin are then tried in
+# the order of the arrival that they promise, each one timed with the kit's
+# gates of drive 3 to 5, and the pair that lands nearest the aim is kept. The
+# wrapper's drive is the first tried and is kept on a tie. A few nets serve
+# all the SRAMs, so the drives set the arrival finer than the nets can:
+# with drive 5 alone, pins landed up to 11 ps from the aim. The aim is 14 ps
+# early, not the window's centre of 11 ps: on the first gated layouts of
+# both grades the pins came 3 ps later against their writers after routing
+# than this estimate gave, on the mean over the 14 pins (from 2 ps earlier
+# to 8 ps later).
+set sram_early 14.0
+set sram_reach 80.0
+set sram_tries 12
+set sram_gate_cells {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set feeds {}
 set free_nets {}
 foreach entry $tree {
@@ -294,17 +301,24 @@ foreach pair $srams {
             lappend candidates [list [expr {abs([driver_arrival $net] + $gate_delay - $target)}] $net]
         }
     }
-    set best $feed
+    set best [list $feed [$gate_master getName]]
     set best_error [expr {abs([clock_arrival $sram_pin clk slow] - $target)}]
-    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$sram_tries - 1}]] {
-        set net [lindex $candidate 1]
-        feed_sram $gate $net
-        set error [expr {abs([clock_arrival $sram_pin clk slow] - $target)}]
-        if {$error < $best_error} {
-            set best $net
-            set best_error $error
+    set cells [concat [list [$gate_master getName]] [lsearch -all -inline -not -exact $sram_gate_cells [$gate_master getName]]]
+    foreach cell $cells {
+        $gate swapMaster [[ord::get_db] findMaster $cell]
+        foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$sram_tries - 1}]] {
+            set net [lindex $candidate 1]
+            feed_sram $gate $net
+            set error [expr {abs([clock_arrival $sram_pin clk slow] - $target)}]
+            if {$error < $best_error} {
+                set best [list $net $cell]
+                set best_error $error
+            }
         }
     }
+    lassign $best best cell
+    $gate swapMaster [[ord::get_db] findMaster $cell]
+    set gate_master [$gate getMaster]
     feed_sram $gate $best
     puts [format "%s: clock gate %s (%s, %.1f ps) fed from %s, %.1f um away, clock %.1f ps before its %d writers' mean (slow)" \
         [$sram getName] [$gate getName] [$gate_master getName] \

@@ -1,9 +1,9 @@
 // Single-port 64 x 256 SRAM, clocked only in the cycles that access it.
 module nnd_sram_64x256 #(
   // Drive of the clock gate, sized for the macro clock pin: at SS into 30 fF
-  // the kit's tables give about 65 ps with drive 4, against about 97 ps with
+  // the kit's tables give about 61 ps with drive 5, against about 97 ps with
   // the pipeline gates' drive 2.
-  parameter int CLOCK_DRIVE = 4
+  parameter int CLOCK_DRIVE = 5
 ) (
   input  logic         clk,
   input  logic         scan_enable,
