@@ -6,8 +6,9 @@ concrete cases through it. Each row below is a fault that a case showed,
 with the fix now in the plan and the test or run that covers it. Rows
 D1 to D3 come from a second reading of the plan, rows S1 to S4 from the
 reading of the 1.25 GHz grade, and rows E1 to E5 from the reading of
-ECO 1 (release 1.2), and rows V1 to V5 from the reading of revision 1.3
-(spare cells and the metal-only ECO 2). Bench runs are named by
+ECO 1 (release 1.2), rows V1 to V5 from the reading of revision 1.3
+(spare cells and the metal-only ECO 2), and rows P1 to P3 from the
+reading of revision 1.4 (ECO 2 in the RTL and SRAM clock gating). Bench runs are named by
 their plusargs (``+test=NAME``).
 
 .. list-table::
@@ -332,3 +333,45 @@ their plusargs (``+test=NAME``).
        check is listed.
      - every run of the patched bench on the patched RTL, and the list of
        changed checks in the verification notes
+   * - P1
+     - Every SRAM ``ce`` is a decode, not a register (``low_ce`` and
+       ``high_ce`` in the sample read, ``ce[f]`` in the extrinsic buffer,
+       ``store_ce`` in the weight store), and a clock gate checks its
+       enable at its own clock pin, one gate delay ahead of the macro. The
+       worst ``ce`` path, from ``u_capture.phase[0]`` to
+       ``u_sample_1_hi``, had +208.5 ps at 909 ps SS against the macro in
+       release 1.3, and was expected to lose about 80 ps with ICGx2.
+     - low
+     - The gate's enable is the wrapper's existing ``ce``. Its budget is
+       the period less the early feed, the gate's delay and setup, and
+       27 ps of uncertainty.
+     - the SRAM clock checks of ``make reports`` on both grades: worst
+       enable setup at SS +221.0 ps at 909 ps and +111.4 ps at 800 ps,
+       against +208.5 ps and +161.2 ps for ``ce`` at the macro in release
+       1.3 (run 19, and run 18's layouts for release 1.3); sign-off's
+       ``slack`` on both grades (run 19)
+   * - P2
+     - ``nnd_clock_gate`` instantiated ICGx2, about 89 ps at SS into a
+       macro clock pin, against 51 ps for the BUFx8 before the extrinsic
+       pair and the weight store. Fed from the same net, those pins would
+       move about 38 ps later at SS, outside the 0 to 22 ps early window,
+       the worst SRAM input hold (+15.7 ps at FF) would fall to about
+       +2 ps, and the pin's transition would rise to 136 to 160 ps at SS,
+       which sign-off's clock slew limit does not cover.
+     - low
+     - ``nnd_clock_gate`` takes a drive parameter and the wrappers give
+       drive 5. The feed search times each net with the gate's own delay
+       and tries drives 3 to 5, aiming 14 ps early.
+     - the SRAM clock checks of ``make reports`` on both grades: all 14
+       pins 2.3 to 17.3 ps before their writers' mean at SS, transitions
+       51 to 87 ps at SS, worst SRAM input hold at FF +7.9 ps at 909 ps
+       and +5.2 ps at 800 ps, against +12.7 and +9.2 ps in release 1.3
+       (run 19); a gate made 150 ps slow fails the check
+   * - P3
+     - Run 18 is the clean build of release 1.3, but the base levels'
+       figures were recorded in run 16, so a before-and-after table that
+       names run 16 alone points at the wrong run.
+     - low
+     - The record names run 18 as the base and says that its base figures
+       equal run 16's.
+     - the before-and-after table of run 19's record

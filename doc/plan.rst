@@ -128,7 +128,10 @@ Memories
        the interface document's Weight sets section gives.
 
 Every macro is single-ported and sits behind a wrapper, the only modules
-that name the kit cells. The macros' Liberty views are typical only, so
+that name the kit macros. From release 1.4 each wrapper also drives its
+macro's clock pin from a clock gate of its own, enabled by the wrapper's
+``ce``, so that the macro sees a clock edge only in the cycles that access
+it (section Revision 1.4). The macros' Liberty views are typical only, so
 their timing carries a 10% derate and every figure that rests on them is an
 estimate. The kit ships the 64x256 as an empty stub and models the 256x128
 with writes that OR into the old word, so the project has its own
@@ -229,7 +232,8 @@ Every flop is swapped for its scan twin after the floorplan and stitched by
 location after the first global placement into eight chains: chain 0 holds
 the ``axi_clk`` flops and chains 1 to 7 the ``clk`` flops, so no chain
 crosses a clock. No chain ends on a synchronizer's first stage. The clock
-gates take ``scan_en`` on their test enable. ASAP7's scan flop has only an
+gates, the SRAM clock gates of release 1.4 included, take ``scan_en`` on
+their test enable. ASAP7's scan flop has only an
 inverting output, so the chains invert from flop to flop.
 
 Power
@@ -309,10 +313,11 @@ Only the root segment is built by hand: one root buffer for each clock
 is placed at the south-west corner, and the tree builder balances below
 it with the wire RC of M5. The pipeline gate, which drives about 2,000
 flops at H = 5, is cloned into ten regional copies of about 200 flops
-each. Each SRAM takes its own clock buffer on the register tree, fed from
-the nearby tree net that clocks it 0 to 22 ps before the registers that
-write into it, because its 55 ps hold time is padded by hold buffers for
-every picosecond that its clock comes late. Three buffers after the ``axi_clk`` root bring its registers
+each. Each SRAM's clock gate (a clock buffer up to release 1.3) stands
+beside its clock pin on the register tree, fed from the nearby tree net
+that clocks the pin 0 to 22 ps before the registers that write into it,
+the gate's own delay included, because its 55 ps hold time is padded by
+hold buffers for every picosecond that its clock comes late. Three buffers after the ``axi_clk`` root bring its registers
 to the mean of ``clk``. Each clock's port registers
 form one group whose arrivals stay within 40 ps of each other, because
 sign-off holds them to 5% of the period around their mean, and
@@ -747,8 +752,14 @@ which holds no spares, and the final one with them. The spares add
 42.3 um2 (0.17 points) at ``nnd`` and 44.3 um2 (0.18 points) at
 ``nnd_1250``.
 
-ECO 2: clipped LLRs
--------------------
+ECO 2: clipped LLRs (release 1.3)
+---------------------------------
+
+This section describes the metal-only change of release 1.3, whose scripts
+and patches are those of commit ``095c7d9``. From release 1.4 the change
+is part of the RTL (section Revision 1.4), and the ECO levels and their
+scripts are no longer in the head. A later metal-only ECO starts from
+those scripts.
 
 ECO 2 adds ``CAUSE[6]`` ``LLR_CLIPPED`` and ``IRQ_ENABLE[6]`` of the
 interface specification (section Clipped LLRs) to both grades of release
@@ -898,3 +909,104 @@ channel (x 95, y 96 and 120), and the layer-two end stays east of the
 macro. The project's timing reads the 800 ps grade 16 ps below sign-off,
 as in the fourth attempt, where it read -101.3 ps against -80.7 ps. The run record of ECO 2
 lists the five attempts.
+
+Revision 1.4: SRAM clock gating
+-------------------------------
+
+Release 1.4 rebuilds both grades from the RTL of release 1.3 with two
+changes: ECO 2 is folded into the RTL (``CAUSE[6]`` ``LLR_CLIPPED`` and
+``IRQ_ENABLE[6]`` are base registers, with the hooks kept as named nets and
+the spare groups as in release 1.3), and each SRAM's clock is gated by its
+own accesses. Limits, outline, macros, pins, modes, chains, slices and the
+clock tree's insertion and skew rules are those of release 1.3. The bench is
+release 1.3's with the ECO 2 checks and does not change.
+
+Why
+~~~
+
+Sign-off's power is the views' power on the workload plus the
+specification's active power of each macro (4 mW for each 256x128 and 2 mW
+for the 64x256; 4.6 and 2.3 mW at 1.25 GHz), which is fixed. On the folded
+RTL before gating, 21.6 of the 59.7 mW at 1.1 GHz was the macros' own view
+power, almost all of it the clock pin's internal energy of 1.345 pJ on each
+edge, charged on every ``clk`` cycle because the macro clocks ran free,
+while each macro's ``ce`` is high in at most 3.8% of the workload's cycles.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+- Each wrapper (``nnd_sram_256x128``, ``nnd_sram_64x256``) drives its
+  macro's ``clk`` from its own ``nnd_clock_gate``, enabled by the wrapper's
+  ``ce``. The macro sees an edge exactly in the cycles that access it, with
+  the same inputs and ``ce`` at that edge as before. Every ``ce`` is a
+  decode of registered state (``low_ce`` and ``high_ce`` in the sample
+  read, ``ce[f]`` in the extrinsic buffer, ``store_ce`` in the weight
+  store), and the gate's latch holds it through the high phase.
+- The test enable is ``scan_en``, as on the other gates, so that shift
+  clocks the macros freely. No macro is in a chain.
+- ``nnd_clock_gate`` takes a drive parameter (the kit's gates of drive 2 to
+  5); the pipeline gates keep drive 2 and the wrappers give drive 5. At SS
+  into 30 fF the kit's tables give about 61 ps with drive 5 and 97 ps with
+  drive 2, against 51 to 69 ps for the BUFx8 and BUFx4 that stood before
+  each pin in release 1.3.
+- The clock-tree script finds the gates as the drivers of the SRAM clock
+  pins, takes their clock inputs off before the tree, and after it places
+  each gate beside its pin in place of release 1.3's buffer. Each gate is
+  then fed from the free-tree net that puts the pin 0 to 22 ps before the
+  mean of the registers that write into the SRAM, the gate's own delay
+  included. The search tries the nets within 80 um with the kit's gates of
+  drive 3 to 5, the wrapper's drive first, and aims 14 ps early, since the
+  pins came about 3 ps later after routing than the estimate gave on the
+  first gated layouts. The drive chosen is in the tree step's log.
+- The gate checks its enable at its own clock pin, one gate delay ahead of
+  the macro, against the gate's setup. The budget is the period less the
+  early feed, the gate's delay and setup, and 27 ps of uncertainty.
+
+Checks
+~~~~~~
+
+``make reports`` (``scripts/report_clocks.tcl``) checks each SRAM on the
+routed layout: the clock pin's arrival 0 to 22 ps before its writers' mean
+at SS, its transition at SS inside the macro view's clock-slew tables (9 to
+227 ps), since sign-off's clock slew limit does not cover macro pins, the
+gate's enable setup at SS and hold at FF, and the SRAM input hold at FF. A
+gate made 150 ps slow fails it (``make test-backend-checks``). The placed
+netlist is proved against the RTL (``make equiv-placed``), the four-state
+reset check and the scan shift through every chain run as before, and
+sign-off's ``crossings``, ``gatesim`` and ``equiv`` judge the final
+netlist.
+
+Power goals
+~~~~~~~~~~~
+
+``power_mw`` at most 42.0 mW at 1.1 GHz and 48.0 mW at 1.25 GHz, as goals
+in each grade's own configuration, since they are the revision's targets
+and not the specification's limits. The estimate from the summed ``ce``
+duty of 0.195 over the seven macros was about 39.4 and 45.3 mW.
+
+Other consumers
+~~~~~~~~~~~~~~~
+
+After the SRAM gates, the ranking of sign-off's ``power/instances.tsv``
+(``scripts/power_table.py``) at 1.1 GHz is, beside the macros'
+specification power of 26 mW:
+
+- The layer-one registers (1,592 flops, 3.0 mW), layer two and the window
+  (0.7 mW). They sit behind the pipeline gate, and the workload keeps the
+  datapath busy: eight passes of 4,608 LLRs in 37,015 cycles, 0.996 LLRs a
+  cycle. A gate there saves nothing.
+- The clock tree, 2.1 mW, which feeds those registers.
+- The macros' remaining view power, 1.5 mW, of which 0.9 mW is their
+  leakage.
+- Free-running registers. The largest that the workload rarely loads is
+  ``u_weights.row_write`` (256 flops, 0.34 mW), loaded only in the weight
+  store's read-modify-write state, whose accesses come between weight loads
+  and not in the workload's passes. A gate there would save about 0.3 mW
+  (under 1%), against a gate's own 1 uW. The sample and extrinsic word
+  shifters (0.55 mW) shift in every cycle of a pass, and
+  ``u_ext_buffer.ext_data_q`` (0.14 mW) takes the port every cycle, so its
+  gate would change its function between beats.
+
+No further gate is made in this revision: both goals are met with the SRAM
+gates alone, and the one worthwhile candidate, ``row_write``, would gain
+about 0.3 mW. It stays listed as an option for a later revision.

@@ -11,6 +11,11 @@ judge it. Each speed grade runs the same bench at its own ``clk`` period
 from the grade's design file. The bench is the one of release 1.0 and is
 held unchanged for the 1.25 GHz grade.
 
+From release 1.4 the bench is release 1.3's with the ECO 2 changes (section
+ECO 2 bench below) applied, and it is locked for this revision: the SRAM
+clock gating of release 1.4 must pass it unchanged. Its 12 runs run on the
+RTL of both grades, which now holds ``CAUSE[6]`` ``LLR_CLIPPED``.
+
 Reference model and vectors
 ---------------------------
 
@@ -128,6 +133,15 @@ The run fails on the release 1.1 RTL (``LLR 0 of pass 1 is -32, expected
 
 ECO 2 bench
 -----------
+
+This section describes release 1.3, where the checks of ``LLR_CLIPPED``
+were patches over the released bench, model and RTL. From release 1.4
+they are the bench, the model and the RTL themselves, and the patches,
+``make patched-bench-fails`` and ``make ci-patched-bench`` are those of
+commit ``095c7d9``. ``tests/test_clipped_model.py`` now reads the head
+model: it checks the same bound values and pass flags, and that each LLR
+is y - x_E saturated and bounded as ``detect`` gives it; the comparison
+with the model of release 1.3 is no longer made.
 
 The ECO 2 levels (``nnd_eco2``, ``nnd_1250_eco2``) run the bench with
 ``eco/llr_clipped_tb.patch`` applied, against the RTL with
@@ -318,6 +332,9 @@ both checks only add to the bench their figures can only rise.
 ECO 2 layouts
 -------------
 
+This section describes the metal-only layouts of release 1.3 (commit
+``095c7d9``); the scripts and tests that it names are not in the head.
+
 The gate-level bench of sign-off (``gatesim``) found the fault of the
 third ECO 2 attempt: its cone was cut at the reset net where the patched
 netlist has ``rst | irq_enable_write``, two functions that agreed on all
@@ -364,6 +381,12 @@ Own checks
        ``tests/cases/nnd_unreset.sv``
    * - ``make scan-sim``
      - a shift through every scan chain of the placed netlist
+   * - ``make reports``
+     - on the routed layout, among the clock checks, each SRAM clock pin
+       0 to 22 ps before its writers' mean and its transition at SS, the
+       SRAM clock gate's enable setup at SS and hold at FF, and the SRAM
+       input hold at FF; ``make test-backend-checks`` shows it failing on
+       a gate made 150 ps slow
 
 Mutant draws
 ------------
@@ -556,6 +579,28 @@ caught. The seed 12 mutant
 (``pass_start`` stuck in the queue write) changes only a command written
 in the cycle a pass starts, and it survived until the sweep above used
 limits that no other pass of the run uses.
+
+SRAM clock gating
+-----------------
+
+Release 1.4 gates each SRAM's clock with its ``ce`` (plan, section
+Revision 1.4). The locked bench passes all 12 runs on the gated RTL of
+both grades, and sign-off's ``gatesim`` runs the bench on the synthesized
+and final netlists of both. The function is unchanged by construction: the
+macro acts only when ``ce`` is high, and then sees the same edge, inputs
+and ``ce``. Sign-off's ``equiv`` proves the final netlist's 1,099 macro
+inputs, the gated clock pins among them, equal to the synthesized
+netlist's, and ``make equiv-placed`` proves the placed netlist against the
+RTL on both grades.
+
+A weakness of the memory models, found by reasoning: the project's SRAM
+models drive the read data unknown after a write or an idle cycle, so that
+a consumer that registers read data late shows up in a four-state run.
+With the clock gated, an idle cycle brings no edge, and the read data holds
+the last read word through idle cycles, as a real macro does. A consumer
+that took read data one idle cycle late would no longer be caught by that
+rule; after a write the data still goes unknown. The bench's checks of the
+data themselves still apply.
 
 Not tested
 ----------
