@@ -7,6 +7,11 @@ SIM_RUN      ?= poppy sim
 VERILATOR    ?= verilator
 SIM_BUILD     = $(BUILD)/sim
 SIM_THREADS  ?= 3
+# The bench's main process is one coroutine of about 260,000 lines of C++,
+# which the compiler takes over 15 minutes to optimise for size (Verilator's
+# default OPT_FAST) and under one minute to build unoptimised, while each
+# run takes seconds either way. The bench's builds are therefore unoptimised.
+SIM_OPT      ?= -O0
 
 BENCH_TOP     = nnd_tb
 BENCH_FILES   = models/nnd_memory_trace.sv models/fakeram_256x128.sv models/fakeram7_64x256.sv \
@@ -26,7 +31,7 @@ $(SIM_CELLS): $(KIT_SEQ_CELLS)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
 
 $(SIM_BUILD)/verilator/V$(BENCH_TOP): $(SIM_CELLS) $(RTL_FILES) $(BENCH_FILES)
-	$(VERILATOR) --binary --timing -j $(SIM_THREADS) --top-module $(BENCH_TOP) --timescale 1ns/1ps \
+	$(VERILATOR) --binary --timing -j $(SIM_THREADS) -MAKEFLAGS OPT_FAST=$(SIM_OPT) --top-module $(BENCH_TOP) --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Mdir $(@D) $(SIM_CELLS) $(RTL_FILES) $(BENCH_FILES)
 
 bench: $(SIM_BUILD)/verilator/V$(BENCH_TOP)
@@ -74,7 +79,7 @@ bench-sizes: $(SIM_CELLS)
 	  mkdir -p $(SIM_BUILD)/h$$size; \
 	  sed 's/parameter int HIDDEN = [0-9]/parameter int HIDDEN = '$$size'/' rtl/nnd.sv > $(SIM_BUILD)/h$$size/nnd.sv; \
 	  rm -f $(SIM_BUILD)/h$$size/obj/V$(BENCH_TOP); \
-	  $(VERILATOR) --binary --timing -j $(SIM_THREADS) --top-module $(BENCH_TOP) --timescale 1ns/1ps \
+	  $(VERILATOR) --binary --timing -j $(SIM_THREADS) -MAKEFLAGS OPT_FAST=$(SIM_OPT) --top-module $(BENCH_TOP) --timescale 1ns/1ps \
 	    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Mdir $(SIM_BUILD)/h$$size/obj $(SIM_CELLS) \
 	    $(filter-out rtl/nnd.sv,$(RTL_FILES)) $(SIM_BUILD)/h$$size/nnd.sv $(BENCH_FILES) \
 	    > $(SIM_BUILD)/h$$size/build.log 2>&1 & \
