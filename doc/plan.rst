@@ -630,6 +630,22 @@ quarter of the pitch in each axis, where a 2.7 x 2.7 um box is clear of
 every excluded area. A point without such a place gets no group. The cells
 then take the free legal sites nearest the anchor, flops first.
 
+Where a tile's fine quarters lie in one corner of it, the rest of the tile,
+or a neighbour whose centre had no room, can be left farther from a group
+than the floorplan check allows (three quarters of the local pitch along
+each axis, below). The stage therefore samples the free points as the check
+does and, for the first point without cover (with 0.5 um to spare), brings
+back the nearest tile centre within reach that holds no group and was not
+tried, anchored as above and at least half the fine pitch and 1.5 um from
+every other anchor. It samples again until every point is covered or has no
+such centre left. The 1.25 GHz grade of revision 1.4 first left three
+points of the tile east of the sequencer 19.9 to 20.1 um from a group
+(limit 18.7 um), because only one fine quarter of that tile falls in the
+output registers' region and the centre of the tile north of it has no
+room. The cover step adds the centres of that tile and of the one west of
+it (24 groups in place of 22). The 1.1 GHz grade needs no cover group, and
+its spare cells are those of the grid alone.
+
 Excluded areas
 ~~~~~~~~~~~~~~
 
@@ -680,6 +696,13 @@ it. With the middle-half regions, the grid gives:
 The first trial took the 10th to 90th percentile for the fine regions and
 gave 29 groups (1.94%) at ``nnd``, so the regions were narrowed to the
 middle half.
+
+Revision 1.4 places again: 24 groups (18 coarse, 6 fine; 384 cells,
+48 flops, 4 on ``axi_clk``) at ``nnd`` and 24 groups (19 coarse, two of
+them added for cover, and 5 fine; 384 cells, 48 flops, 4 on ``axi_clk``)
+at ``nnd_1250``, 1.58% and 1.65% of the other placed cells by the
+floorplan check. Chain 0 then holds 97 flops and chains 1 to 7 hold 582
+or 583 in both grades.
 
 Flops and scan
 ~~~~~~~~~~~~~~

@@ -46,6 +46,7 @@ set fine_y [expr {$coarse_y / 2}]
 # by half a fine tile so that even a small unit gets one fine group.
 set fine_units {u_sequencer.* u_regs.* u_axi* u_datapath.u_layer2.llr_*}
 set fine_boxes {}
+set middle_boxes {}
 foreach pattern $fine_units {
     set xs {}
     set ys {}
@@ -66,6 +67,7 @@ foreach pattern $fine_units {
         [expr {[lindex $xs $low] - $fine_x / 2}] [expr {[lindex $ys $low] - $fine_y / 2}] \
         [expr {[lindex $xs $high] + $fine_x / 2}] [expr {[lindex $ys $high] + $fine_y / 2}]]
     lappend fine_boxes [list $pattern {*}$box]
+    lappend middle_boxes [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
     puts [format "spares: fine region %s, %d instances, %.1f %.1f to %.1f %.1f um" $pattern [llength $xs] \
         {*}[lmap value $box {expr {$value / double($dbu)}}]]
 }
@@ -299,12 +301,14 @@ for {set row 0} {$row < $coarse_rows} {incr row} {
 # A group stands where a box of 2.7 x 2.7 um around its anchor is clear of
 # every keep-out. The anchor is the nearest such place to the grid point,
 # no farther than a quarter of the pitch in each axis. A point with none
-# gets no group.
+# gets no group. An anchor added for cover (below) also keeps SPACING from
+# every other anchor along each axis.
 set footprint [expr {round(1.35 * $dbu)}]
 set search_step [expr {4 * $site_width}]
-set anchors {}
-foreach point [lsort -integer -index 1 [lsort -integer -index 0 $points]] {
-    lassign $point x y grid
+
+proc anchor_near {x y grid {spacing 0}} {
+    upvar #0 core core fine_x fine_x fine_y fine_y coarse_x coarse_x coarse_y coarse_y \
+        footprint footprint search_step search_step row_height row_height anchors anchors
     set reach_x [expr {round(($grid eq "fine" ? $fine_x : $coarse_x) / 4)}]
     set reach_y [expr {round(($grid eq "fine" ? $fine_y : $coarse_y) / 4)}]
     set candidates {}
@@ -313,7 +317,6 @@ foreach point [lsort -integer -index 1 [lsort -integer -index 0 $points]] {
             lappend candidates [list [expr {abs($dx) + abs($dy)}] [expr {$x + $dx}] [expr {$y + $dy}]]
         }
     }
-    set anchor ""
     foreach candidate [lsort -integer -index 0 $candidates] {
         lassign $candidate distance ax ay
         set x0 [expr {$ax - $footprint}]
@@ -321,17 +324,127 @@ foreach point [lsort -integer -index 1 [lsort -integer -index 0 $points]] {
         set x1 [expr {$ax + $footprint}]
         set y1 [expr {$ay + $footprint}]
         if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} continue
-        if {![in_keep_out $x0 $y0 $x1 $y1]} {
-            set anchor [list $ax $ay $grid]
-            break
+        if {[in_keep_out $x0 $y0 $x1 $y1]} continue
+        set apart 1
+        foreach other $anchors {
+            if {max(abs($ax - [lindex $other 0]), abs($ay - [lindex $other 1])) < $spacing} {
+                set apart 0
+                break
+            }
+        }
+        if {$apart} {
+            return [list $ax $ay $grid]
         }
     }
+    return ""
+}
+
+set anchors {}
+foreach point [lsort -integer -index 1 [lsort -integer -index 0 $points]] {
+    lassign $point x y grid
+    set anchor [anchor_near $x $y $grid]
     if {$anchor eq ""} {
         puts [format "spares: no room near %.2f %.2f (%s)" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $grid]
         continue
     }
     lappend anchors $anchor
 }
+
+# COVER
+# Where the fine quarters of a tile lie in one corner of it, the far side of
+# the tile, or of a neighbour whose centre had no room, can be left without a
+# group. Every free point of the rows, sampled every 2.16 um on every eighth
+# row, must have a group within three quarters of the local pitch along each
+# axis: the fine pitch inside the middle half of a fine unit's registers, the
+# coarse pitch elsewhere. The cells of a group spread round its anchor, so a
+# point counts as covered here only with 0.5 um to spare. The first point
+# without cover brings back the nearest tile centre within its reach that
+# holds no group and was not tried yet, anchored as above and at least half
+# the fine pitch and 1.5 um from every other anchor. The points are then
+# sampled again, until each is covered or has no untried centre in reach.
+set coarse_pitch [expr {max($coarse_x, $coarse_y)}]
+set fine_pitch [expr {$coarse_pitch / 2}]
+set sample_step [expr {round(2.16 * $dbu)}]
+set cover_margin [expr {round(0.5 * $dbu)}]
+set cover_spacing [expr {round($fine_pitch / 2 + 1.5 * $dbu)}]
+set tried [dict create]
+foreach point $points {
+    lassign $point x y grid
+    if {$grid eq "coarse"} {
+        dict set tried "[expr {int(($x - [$core xMin]) / $coarse_x)}] [expr {int(($y - [$core yMin]) / $coarse_y)}]" 1
+    }
+}
+set given_up [dict create]
+set added 0
+while 1 {
+    set hole ""
+    foreach row_y [lsort -integer [dict keys $rows_at]] {
+        if {($row_y - [$core yMin]) / $row_height % 8} continue
+        set y [expr {$row_y + $row_height / 2}]
+        foreach row [dict get $rows_at $row_y] {
+            lassign $row row_left row_right
+            for {set x [expr {$row_left + $sample_step / 2}]} {$x < $row_right} {incr x $sample_step} {
+                if {[dict exists $given_up "$x $y"]} continue
+                if {[in_keep_out $x $y [expr {$x + 1}] [expr {$y + 1}]]} continue
+                set fine 0
+                foreach box $middle_boxes {
+                    lassign $box x0 y0 x1 y1
+                    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                        set fine 1
+                    }
+                }
+                set limit [expr {0.75 * ($fine ? $fine_pitch : $coarse_pitch)}]
+                set covered 0
+                foreach anchor $anchors {
+                    if {max(abs($x - [lindex $anchor 0]), abs($y - [lindex $anchor 1])) <= $limit - $cover_margin} {
+                        set covered 1
+                        break
+                    }
+                }
+                if {!$covered} {
+                    set hole [list $x $y $limit]
+                    break
+                }
+            }
+            if {$hole ne ""} break
+        }
+        if {$hole ne ""} break
+    }
+    if {$hole eq ""} break
+    lassign $hole hx hy limit
+    set centres {}
+    for {set row 0} {$row < $coarse_rows} {incr row} {
+        for {set column 0} {$column < $coarse_columns} {incr column} {
+            if {[dict exists $tried "$column $row"]} continue
+            set x [expr {round([$core xMin] + ($column + 0.5) * $coarse_x)}]
+            set y [expr {round([$core yMin] + ($row + 0.5) * $coarse_y)}]
+            set distance [expr {max(abs($x - $hx), abs($y - $hy))}]
+            if {$distance <= $limit - $cover_margin} {
+                lappend centres [list $distance $column $row $x $y]
+            }
+        }
+    }
+    if {[llength $centres] == 0} {
+        puts [format "spares: %.2f %.2f has no group in reach and no untried tile centre" \
+            [expr {double($hx) / $dbu}] [expr {double($hy) / $dbu}]]
+        dict set given_up "$hx $hy" 1
+        continue
+    }
+    lassign [lindex [lsort -real -index 0 $centres] 0] distance column row x y
+    dict set tried "$column $row" 1
+    set anchor [anchor_near $x $y coarse $cover_spacing]
+    if {$anchor eq ""} {
+        puts [format "spares: %.2f %.2f has no group in reach, and the tile centre %.2f %.2f no room" \
+            [expr {double($hx) / $dbu}] [expr {double($hy) / $dbu}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        continue
+    }
+    puts [format "spares: %.2f %.2f has no group in reach; the tile centre %.2f %.2f gets one at %.2f %.2f" \
+        [expr {double($hx) / $dbu}] [expr {double($hy) / $dbu}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+        [expr {double([lindex $anchor 0]) / $dbu}] [expr {double([lindex $anchor 1]) / $dbu}]]
+    lappend anchors $anchor
+    incr added
+}
+puts "spares: $added groups added for cover"
 
 # NETS
 set clock_nets [dict create clk [[$block findBTerm clk] getNet] axi_clk [[$block findBTerm axi_clk] getNet]]
