@@ -700,8 +700,8 @@ middle half.
 Revision 1.4 places again: 24 groups (18 coarse, 6 fine; 384 cells,
 48 flops, 4 on ``axi_clk``) at ``nnd`` and 24 groups (19 coarse, two of
 them added for cover, and 5 fine; 384 cells, 48 flops, 4 on ``axi_clk``)
-at ``nnd_1250``, 1.58% and 1.65% of the other placed cells by the
-floorplan check. Chain 0 then holds 97 flops and chains 1 to 7 hold 582
+at ``nnd_1250``, 1.58% and 1.54% of the other placed cells of the final
+layouts by the floorplan check. Chain 0 then holds 97 flops and chains 1 to 7 hold 582
 or 583 in both grades.
 
 Flops and scan
