@@ -269,6 +269,24 @@ tree and propagated clocks after it. Area is the standard-cell area without fill
      - 0
      - 0
      - unchanged
+   * - 19 release 1.4, ``nnd`` (``nnd_1250`` stopped)
+     - b9c6a1c
+     - sign-off with ``--release``, SIGNOFF PASS; ``nnd_1250`` failed the floorplan check (spare cover)
+     - +20.2
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 3,725
+   * - 20 release 1.4, ``nnd`` and ``nnd_1250``
+     - 471000f
+     - sign-off with ``--release``, SIGNOFF PASS, SRAM clock gates
+     - +20.2 / +18.5
+     - 0
+     - +5.2 / +4.1
+     - 0
+     - 0
+     - 3,725 / 3,793
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``03_backend_bringup.rst``, ``04_first_signoff.rst``,
@@ -277,6 +295,6 @@ Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``09_closed_layout.rst``, ``10_release.rst``, ``11_grade_endpoints.rst``,
 ``12_grade_mapping.rst``, ``13_release_1_1.rst``, ``14_eco1_attempts.rst``,
 ``15_release_1_2.rst``, ``16_release_1_3.rst``, ``17_eco2.rst``,
-``18_eco2_closed.rst``. ``signoff.csv`` holds the figures of the last
-recorded sign-off of each of the four levels, which sign-off's ``record``
-check compares against.
+``18_eco2_closed.rst``, ``19_release_1_4.rst`` (runs 19 and 20).
+``signoff.csv`` holds the figures of the last recorded sign-off of each of
+the two levels, which sign-off's ``record`` check compares against.
