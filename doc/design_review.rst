@@ -346,10 +346,10 @@ their plusargs (``+test=NAME``).
        the period less the early feed, the gate's delay and setup, and
        27 ps of uncertainty.
      - the SRAM clock checks of ``make reports`` on both grades: worst
-       enable setup at SS +221.0 ps at 909 ps and +111.4 ps at 800 ps,
+       enable setup at SS +221.0 ps at 909 ps and +132.9 ps at 800 ps,
        against +208.5 ps and +161.2 ps for ``ce`` at the macro in release
-       1.3 (run 19, and run 18's layouts for release 1.3); sign-off's
-       ``slack`` on both grades (run 19)
+       1.3 (run 20, and release 1.3 layouts for the before side);
+       sign-off's ``slack`` on both grades (run 20)
    * - P2
      - ``nnd_clock_gate`` instantiated ICGx2, about 89 ps at SS into a
        macro clock pin, against 51 ps for the BUFx8 before the extrinsic
@@ -363,10 +363,11 @@ their plusargs (``+test=NAME``).
        drive 5. The feed search times each net with the gate's own delay
        and tries drives 3 to 5, aiming 14 ps early.
      - the SRAM clock checks of ``make reports`` on both grades: all 14
-       pins 2.3 to 17.3 ps before their writers' mean at SS, transitions
-       51 to 87 ps at SS, worst SRAM input hold at FF +7.9 ps at 909 ps
-       and +5.2 ps at 800 ps, against +12.7 and +9.2 ps in release 1.3
-       (run 19); a gate made 150 ps slow fails the check
+       pins 8.3 to 16.8 ps before their writers' mean at SS, transitions
+       52 to 87 ps at SS, worst SRAM input hold at FF +7.9 ps at 909 ps
+       and +6.4 ps at 800 ps, against +12.7 and +9.2 ps in release 1.3
+       (run 20); a gate made 150 ps slow fails the check
+       (``tests/cases/backend/clocks_sram_gate_slow.tcl``)
    * - P3
      - Run 18 is the clean build of release 1.3, but the base levels'
        figures were recorded in run 16, so a before-and-after table that
@@ -374,4 +375,5 @@ their plusargs (``+test=NAME``).
      - low
      - The record names run 18 as the base and says that its base figures
        equal run 16's.
-     - the before-and-after table of run 19's record
+     - the before-and-after table of the record of runs 19 and 20
+       (``runs/19_release_1_4.rst``)

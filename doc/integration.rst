@@ -73,7 +73,10 @@ Scan
 ----
 
 There are eight chains, ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the
-93 ``axi_clk`` flops and chains 1 to 7 the ``clk`` flops, 573 or 574 each.
+``axi_clk`` flops and chains 1 to 7 the ``clk`` flops, spare flops included.
+In release 1.4 chain 0 has 97 flops in both grades and chains 1 to 7 have
+582 or 583 each (run 20); the chain file of each layout gives the exact
+lengths.
 Shift at 10 ns (100 MHz) with both clocks running and ``scan_en`` high, and
 hold ``scan_en`` low in functional operation. The hand-off file
 ``nnd_scan_chains.txt`` gives each chain's ports, clock, length and flops in
@@ -85,16 +88,19 @@ Power
 - VDD and VSS pins are on M8 and M9 over the whole block, and the chip's
   grid must reach them there.
 - The static IR drop inside the block is budgeted at 2% of the supply on
-  each rail, measured from the M9 pins. In run 13 the 1.1 GHz grade gave
-  0.86% on VDD and 1.07% on VSS (7.5 mV), with every 256x128 macro taken
-  as 4 mW and the 64x256 as 2 mW, and the 1.25 GHz grade gave
-  0.99% on VDD and 1.23% on VSS (8.6 mV), with 4.6 and 2.3 mW. The drops of the levels add, so
+  each rail, measured from the M9 pins. In release 1.4 (run 20) the
+  1.1 GHz grade gave 0.84% on VDD and 1.10% on VSS (7.7 mV), with every
+  256x128 macro taken as 4 mW and the 64x256 as 2 mW, and the 1.25 GHz
+  grade gave 1.06% on VDD and 1.30% on VSS (9.1 mV), with 4.6 and 2.3 mW. The drops of the levels add, so
   the chip's grid must hold its own drop to the pins within the chip's
   budget less the block's 2%.
-- Power at the sustained workload is 59.3 mW at 1.1 GHz and 67.9 mW
-  at 1.25 GHz, at TT (run 13), 47.6 and 54.4 mW of it in the SRAM
-  macros. The macro figures come from their typical views and the stated
-  macro power, so the totals are estimates.
+- Power at the sustained workload, at TT, is 39.24 mW at 1.1 GHz and
+  45.16 mW at 1.25 GHz in release 1.4 (run 20), against 59.5 and 68.2 mW
+  in release 1.3. Of it, 27.49 and 31.47 mW are in the SRAM
+  macros (their views' power plus the specification's active power). The
+  macro figures come from their typical views and the stated macro power,
+  so the totals are estimates. Size the chip's supply for release 1.3's
+  figures wherever either release may be placed.
 
 Hand-off views
 --------------
@@ -151,20 +157,104 @@ file names, in its own folder.
    * - ``nnd``, 1.1 GHz
      - 909 / 1,818 ps
      - ``build/nnd/handoff/``
-     - 1.0 and 1.1
+     - 1.0 to 1.4
    * - ``nnd_1250``, 1.25 GHz
      - 800 / 1,600 ps
      - ``build/nnd_1250/handoff/``
-     - 1.1
+     - 1.1 to 1.4
 
-The outline, the pins and their positions, the supply pins, the macros and
-their placement, the modes, the port budgets and every requirement of
-these notes are the same in both grades, so either LEF can be placed in the
-same slot. Synthesis maps each grade to its own period, so the netlists
+The outline, the ports, the edge, layer, shape and region of every pin,
+the supply pins, the macros and their placement, the modes, the port
+budgets and every requirement of these notes are the same in both grades.
+The place of each pin inside its region is not: the pin placer sets it
+from each grade's netlist, and 176 of the 272 signal pins stand elsewhere
+in the two grades of release 1.4. Either block fits the same outline and
+supply grid, but the chip's wires to the block must follow the LEF of the
+grade that is placed, so a swap of grades needs the chip's routing to the
+block redone. Synthesis maps each grade to its own period, so the netlists
 differ, and with them the GDS, the SPEF, the arcs of the Liberty views, the
 arrivals in the SDC files and the order of the flops in each scan chain.
 Take every file of one grade from that grade's folder: a view of one grade
 does not describe the layout of the other.
+
+Releases and their views
+------------------------
+
+Every release writes its views to the same folders with the same file
+names, so the views in a build folder belong to the commit that built
+them. Build each release from its own commit (the README names them) in a
+clean folder, and keep its views apart from those of other releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit and run
+     - Levels and views
+   * - 1.4
+     - 471000f, run 20
+     - ``nnd`` and ``nnd_1250``, in ``build/nnd/handoff/`` and
+       ``build/nnd_1250/handoff/``
+   * - 1.3
+     - 095c7d9, run 18
+     - ``nnd``, ``nnd_1250``, ``nnd_eco2`` and ``nnd_1250_eco2``, in
+       ``build/LEVEL/handoff/``
+   * - 1.2
+     - fb6a05a, run 15
+     - ``nnd``, ``nnd_1250``, ``nnd_eco1`` and ``nnd_1250_eco1``
+   * - 1.1
+     - 4bc8872, run 13
+     - ``nnd`` and ``nnd_1250``
+   * - 1.0
+     - ea1dcc3, run 10
+     - ``nnd``
+
+Release 1.4
+-----------
+
+Release 1.4 rebuilds both grades from an RTL that holds ECO 2 and gates
+each SRAM's clock with its accesses. It has no ECO levels: its ``nnd``
+replaces release 1.3's ``nnd_eco2``, and its ``nnd_1250`` replaces
+``nnd_1250_eco2``, in function. Against release 1.3 with ECO 2:
+
+- Ports, pin edges, layers, shapes and regions, the outline, the supply
+  pins, the macros and their places, the modes and the port budgets are
+  unchanged, so the 1.4 block fits the slot of the 1.3 block of its grade.
+  The pin places inside each region come from the pin placer and the new
+  netlist: against release 1.3 layouts built from its scripts (those
+  that run 20's record compares the SRAM clocks with), 159 of 272 signal
+  pins moved at 1.1 GHz and 175 at 1.25 GHz. The chip's routing to the block must follow the 1.4
+  LEF.
+- Registers are those of release 1.3 with ECO 2. ``CAUSE[6]``
+  ``LLR_CLIPPED`` and ``IRQ_ENABLE[6]`` are part of the RTL, as the
+  interface specification's section Clipped LLRs describes, and read as
+  in the ECO 2 levels. Against release 1.3 without ECO 2, bit 6 of both
+  registers is no longer reserved.
+- Each SRAM macro's ``clk`` pin is driven by a clock gate inside its
+  wrapper (``u_clock_gate``, the kit's integrated clock gate of drive 3 to
+  5), which passes a clock edge only in cycles in which the wrapper
+  accesses the macro. ``scan_en`` high opens every gate, so in shift mode
+  the macros are clocked every cycle, as in release 1.3. Nothing at the
+  ports changes: the chip sees the same clock pins, loads and insertion
+  delay limits. Each gate stands beside its macro's clock pin, and the
+  pin is clocked 8.3 to 16.8 ps before the mean of the registers that write
+  the macro at SS (run 20, 1.1 GHz; 9.5 to 14.7 ps at 1.25 GHz).
+- Power at the workload falls from 59.5 to 39.24 mW at 1.1 GHz and from
+  68.2 to 45.16 mW at 1.25 GHz (run 20), almost all of it the macros'
+  clock-pin power on idle cycles. The chip's supply and its grid budget
+  keep release 1.3's figures where either release may be placed; the IR
+  drop inside the block is figured with the specification's macro power
+  and does not change with the gates.
+- The netlist, SPEF, GDS, timing arcs and scan chains are new, since both
+  grades were synthesized and laid out again. Take the scan chain file
+  with its netlist.
+- ``nnd_spares.tsv`` is written again for each grade: 384 cells in 24
+  groups at 1.1 GHz and 384 cells in 24 groups at 1.25 GHz. The groups
+  follow the grid and mix of release 1.3, with one step added: where the
+  grid leaves a free point without a group in reach, the centre of a
+  nearby tile gets one (two groups at 1.25 GHz, none at 1.1 GHz; plan,
+  section Spare cells). The spares that ECO 2 used in release 1.3 are
+  free again, since ECO 2 is now in the RTL.
 
 Release 1.3
 -----------
@@ -201,9 +291,12 @@ levels are for use.
 
 Against release 1.2:
 
-- Ports, pin shapes and order, the outline, the supply pins, the macros
-  and their places, the modes and the port budgets are unchanged, so the
-  1.3 LEF takes the slot of the 1.2 LEF of its grade.
+- Ports, pin edges, layers and shapes, the outline, the supply pins, the
+  macros and their places, the modes and the port budgets are unchanged,
+  so the 1.3 block fits the slot of the 1.2 block of its grade. The pin
+  places inside each edge's region come from the pin placer and each
+  netlist; they were not compared with release 1.2's, and the chip's
+  routing to the block must follow the LEF of the release that is placed.
 - Registers are unchanged. ``LIMIT`` in ``COMMAND[14:10]`` behaves as in
   release 1.2. ``CAUSE[6]`` and ``IRQ_ENABLE[6]`` stay reserved in the
   base levels.
