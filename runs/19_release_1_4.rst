@@ -76,6 +76,19 @@ draws and pictures made on those layouts stand for run 20. The hand-off
 views of both grades were written and read back (46 checks each, none
 failed), among them ``nnd_spares.tsv``. ``signoff lock`` passes.
 
+CI
+--
+
+CI (``.ci/run``) passed its 15 steps on a clean clone of 35572e1 (this
+record's commit but for this section and the README's CI paragraph) on an
+otherwise idle machine in 754 s of step time. On b9de366, beside a
+sign-off run, the bench at ``HIDDEN`` 3 and 4 had taken 1,164 s of
+1,812 s: its main process is one coroutine of about 260,000 lines of C++,
+which took 18 minutes to compile at Verilator's default optimisation for
+size there, and the 24 runs then took seconds. Built without optimisation
+(commit 4c8f15c) both sizes built and ran in 86 s beside a sign-off run and
+in 93 s in this CI run.
+
 Before and after
 ----------------
 
