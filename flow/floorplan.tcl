@@ -158,35 +158,24 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 source flow/pdn.tcl
 
 # PINS
-# Clock entry and resets at the south-west corner. The front end enters at the
-# two channel mouths, the decoder on the east edge below the extrinsic pair
-# with the LLR outputs near the south-east corner, where layer two sits. AXI
-# and scan share the west part of the north edge.
-set clock_end [expr {$core_left + $clock_corner}]
-set_io_pin_constraint -region bottom:0-$clock_end -pin_names [get_ports {clk axi_clk rst_n axi_rst_n}]
-
-# Each front-end beat carries two positions. Position 0 (fe_data[11:0])
-# enters at the slot 0 channel with fe_valid, position 1 at the slot 1 channel
-# with fe_sector_start.
-set position_0 {fe_valid}
-set position_1 {fe_sector_start}
-for {set bit 0} {$bit < 12} {incr bit} {
-    lappend position_0 "fe_data\[$bit\]"
-    lappend position_1 "fe_data\[[expr {$bit + 12}]\]"
+# Every signal and clock pin has its fixed place in the pin map, the same in
+# every speed grade, so the pin placer places none.
+foreach row [read_pin_map $::env(PIN_MAP)] {
+    if {[dict get $row kind] ne "pin"} continue
+    set name [dict get $row name]
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "floorplan: the pin map names $name, which is no port"
+    }
+    place_pin -pin_name $name -layer [dict get $row layer] \
+        -location [list [dict get $row x] [dict get $row y]] \
+        -pin_size [list [dict get $row width] [dict get $row height]]
 }
-set mouth_0 [expr {$core_left + $clock_corner + $sample_width}]
-set mouth_1 [expr {$mouth_0 + $pair_width}]
-set_io_pin_constraint -region bottom:$mouth_0-[expr {$mouth_0 + $channel}] -pin_names [get_ports $position_0]
-set_io_pin_constraint -region bottom:$mouth_1-[expr {$mouth_1 + $channel}] -pin_names [get_ports $position_1]
-
-set llr_top [expr {$core_bottom + 12.0}]
-set_io_pin_constraint -region right:$core_bottom-$llr_top -pin_names [get_ports llr_*]
-set_io_pin_constraint -region right:$llr_top-$ext_bottom -pin_names [get_ports ext_*]
-
-set north_end [expr {$weight_x - $escape}]
-set_io_pin_constraint -region top:0-$north_end -pin_names [get_ports {s_axi_* irq scan_*}]
-
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    if {[$bterm getFirstPinPlacementStatus] ne "FIRM" && [$bterm getFirstPinPlacementStatus] ne "FIXED"} {
+        error "floorplan: port [$bterm getName] has no place in the pin map"
+    }
+}
 
 # CHECKS AND RESULTS
 set cells_on_rows 1

@@ -14,8 +14,19 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 2.0 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M8 -width 0.64 -spacing 8.0 -pitch 17.28 -offset 4.32
-add_pdn_stripe -grid core -layer M9 -width 0.64 -spacing 8.0 -pitch 17.28 -offset 4.32
+
+# The M8 and M9 straps are the block's supply pins, so they come from the pin
+# map. The grid lays VSS first and VDD beside it, and offsets count from the
+# core origin.
+set pin_map [read_pin_map $::env(PIN_MAP)]
+foreach layer {M8 M9} {
+    set first [pin_map_straps $pin_map VSS $layer]
+    set second [pin_map_straps $pin_map VDD $layer]
+    add_pdn_stripe -grid core -layer $layer -width [dict get $first width] -pitch [dict get $first pitch] \
+        -offset [format %.3f [expr {[dict get $first offset] - $core_left}]] \
+        -spacing [format %.3f [expr {[dict get $second offset] - [dict get $first offset] - [dict get $first width]}]]
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

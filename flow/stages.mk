@@ -9,6 +9,7 @@ export PLATFORM
 export NETLIST      = $(BUILD)/1_synth.v
 export SDC_FILE     = $(SDC_FUNC)
 export REPORTS
+export PIN_MAP      = flow/pin_map.tsv
 
 FLOORPLAN_DB = $(BUILD)/2_floorplan.odb
 SCAN_DB      = $(BUILD)/3_scan.odb
@@ -38,7 +39,7 @@ define run_stage
 	echo "$(notdir $(basename $@)) $$(( $$(date +%s) - start )) s" >> $(REPORTS)/stage_times.txt
 endef
 
-$(FLOORPLAN_DB): $(NETLIST) $(SDC_FUNC) flow/floorplan.tcl flow/pdn.tcl $(LAYOUT_COMMON)
+$(FLOORPLAN_DB): $(NETLIST) $(SDC_FUNC) $(PIN_MAP) flow/floorplan.tcl flow/pdn.tcl $(LAYOUT_COMMON)
 	$(call run_stage,flow/floorplan.tcl,)
 
 $(SCAN_DB): $(FLOORPLAN_DB) flow/scan_swap.tcl flow/libraries.tcl flow/queries.tcl
@@ -72,10 +73,12 @@ $(REPORTS)/6_dplace.png: $(DPLACE_DB) flow/picture.tcl
 CHECK_DEF   ?= $(BUILD)/6_dplace.def
 CHECK_FLOORPLAN = $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 CHECK_SLICES    = $(OPENROAD) -no_splash -exit scripts/check_slices.tcl
+CHECK_PINS      = $(OPENROAD) -no_splash -exit scripts/check_pins.tcl
 
 check-floorplan: $(CHECK_DEF) $(BUILD)/3_scan.odb
 	DEF=$(CHECK_DEF) START_DEF=$(BUILD)/3_scan.def CHAINS=$(REPORTS)/scan_chains.txt SLOTS=$(REPORTS)/slices.tsv \
 	  $(CHECK_FLOORPLAN)
+	DEF=$(CHECK_DEF) $(CHECK_PINS)
 
 check-slices: $(CHECK_DEF)
 	DEF=$(CHECK_DEF) SLOTS=$(REPORTS)/slices.tsv $(CHECK_SLICES)
@@ -117,7 +120,12 @@ test-layout-checks: $(FLOORPLAN_DB) $(DPLACE_DB)
 	  SLOTS=$(REPORTS)/slices.tsv CASE=$(CASES)/spares_group_missing.tcl $(CHECK_FLOORPLAN) \
 	  > $(CASE_LOGS)/spares_group_missing.log 2>&1
 	grep -q "no spare group within" $(CASE_LOGS)/spares_group_missing.log
+	DEF=$(BUILD)/6_dplace.def $(CHECK_PINS) > $(CASE_LOGS)/pins_good.log 2>&1
+	! DEF=$(BUILD)/6_dplace.def CASE=$(CASES)/pin_moved.tcl $(CHECK_PINS) > $(CASE_LOGS)/pin_moved.log 2>&1
+	grep -q "pin ext_data\[3\] is M4 at 203.430 16.332" $(CASE_LOGS)/pin_moved.log
+	! DEF=$(BUILD)/6_dplace.def CASE=$(CASES)/strap_moved.tcl $(CHECK_PINS) > $(CASE_LOGS)/strap_moved.log 2>&1
+	grep -q "VDD strap 0 on M9 is at" $(CASE_LOGS)/strap_moved.log
 	DEF=$(CASES)/slices_placed.def SLOTS=$(CASES)/slices_slots.tsv $(CHECK_SLICES) > $(CASE_LOGS)/slices_good.log 2>&1
 	! DEF=$(CASES)/slices_placed.def SLOTS=$(CASES)/slices_slots_two_rows_off.tsv $(CHECK_SLICES) > $(CASE_LOGS)/slices_far.log 2>&1
 	grep -q "2.00 rows from its slot" $(CASE_LOGS)/slices_far.log
-	@echo "layout checks: 10 bad inputs caught, 4 good inputs passed"
+	@echo "layout checks: 12 bad inputs caught, 5 good inputs passed"
