@@ -67,6 +67,15 @@ reports: $(MEASURE_DEF) $(BUILD)/3_scan.odb
 	grep -h "^PASS\|^FAIL" $(REPORTS)/clocks.txt $(REPORTS)/utilization.txt $(REPORTS)/vt.txt $(REPORTS)/slices_routed.txt; \
 	exit $$status
 
+# PORT PATHS
+# The worst slack of each interface's port paths, for the run records.
+.PHONY: ports
+ports: $(MEASURE_DEF)
+	mkdir -p $(REPORTS)
+	DEF=$(MEASURE_DEF) $(MEASURE) scripts/report_ports.tcl > $(REPORTS)/ports.txt 2>&1 \
+	  || { tail -n 5 $(REPORTS)/ports.txt; exit 1; }
+	grep -A6 "^interface" $(REPORTS)/ports.txt
+
 # BAD INPUTS
 # Each case must make its check fail with the message given. The routed
 # design and its hand-off views are the good inputs, in the reports and
@@ -113,7 +122,12 @@ test-backend-checks: $(FINAL_DEF)
 	! $(call handoff_liberty_check,ss,$(CASE_LOGS)/liberty_fe_valid_untimed.lib,$(CASE_LOGS)) \
 	  > $(CASE_LOGS)/liberty_fe_valid_untimed.log 2>&1
 	grep -q "^FAIL liberty ss: no timed setup path from r_fe_valid into fe_valid" $(CASE_LOGS)/liberty_fe_valid_untimed.log
-	@echo "backend checks: 12 bad inputs caught"
+	awk -f $(BACKEND_CASES)/lef_pin_moved.awk $(HANDOFF_LEF) > $(CASE_LOGS)/lef_pin_moved.lef
+	! HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_LEF=$(CASE_LOGS)/lef_pin_moved.lef HANDOFF_SPEFS= \
+	  HANDOFF_PORTS=$(CASE_LOGS)/lef_pin_moved_ports.txt HANDOFF_SIGNAL_PINS=$(HANDOFF_SIGNAL_PINS) \
+	  $(OPENROAD) -no_splash -exit flow/handoff_check.tcl > $(CASE_LOGS)/lef_pin_moved.log 2>&1
+	grep -q "pin s_axi_wdata\[5\] is M5 at 98.892 128.478" $(CASE_LOGS)/lef_pin_moved.log
+	@echo "backend checks: 13 bad inputs caught"
 
 
 # README PICTURE

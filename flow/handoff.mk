@@ -144,7 +144,7 @@ handoff_sdc_check = MODE=$(1) CORNER=$(2) HANDOFF_NETLIST=$(HANDOFF_NETLIST) HAN
                     SIGNOFF_REPORT=$(HANDOFF_SIGNOFF_REPORT) $(STA) -no_init -exit flow/handoff_check_sdc.tcl
 
 $(HANDOFF)/checked: $(HANDOFF_VIEWS) $(HANDOFF_REFERENCES) $(HANDOFF_SIGNOFF_REPORT) flow/handoff_check.tcl \
-                    flow/handoff_check_liberty.tcl flow/handoff_check_sdc.tcl
+                    flow/handoff_check_liberty.tcl flow/handoff_check_sdc.tcl scripts/pin_faults.tcl $(PIN_MAP)
 	rm -f $@ $(HANDOFF_WORK)/clock_to_output.txt
 	status=0; \
 	start=$$(date +%s); \

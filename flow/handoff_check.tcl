@@ -85,6 +85,32 @@ foreach supply {VDD VSS} {
     set layers [expr {[dict exists $supply_layers $supply] ? [lsort [dict keys [dict get $supply_layers $supply]]] : {}}]
     verdict [expr {$layers eq {M8 M9}}] "abstract: $supply pin on [join $layers { and }], planned on M8 and M9"
 }
+
+# The abstract's pins and supply straps must be those of the pin map.
+source flow/queries.tcl
+source scripts/pin_faults.tcl
+set pins [dict create]
+set straps [dict create]
+foreach mterm [$abstract getMTerms] {
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {[$mterm getSigType] in {POWER GROUND}} {
+        dict set straps [$mterm getName] $shapes
+    } else {
+        dict set pins [$mterm getName] $shapes
+    }
+}
+set pin_faults [pin_map_faults [read_pin_map $::env(PIN_MAP)] $pins $straps \
+    [[[ord::get_db] getTech] getDbUnitsPerMicron] [$abstract getWidth] [$abstract getHeight]]
+foreach fault [lrange $pin_faults 0 9] {
+    puts "  $fault"
+}
+verdict [expr {[llength $pin_faults] == 0}] "abstract: pins and supply straps against the pin map, [llength $pin_faults] faults"
+
 set blocked {}
 foreach box [$abstract getObstructions] {
     lappend blocked [[$box getTechLayer] getName]
