@@ -1033,3 +1033,152 @@ specification power of 26 mW:
 No further gate is made in this revision: both goals are met with the SRAM
 gates alone, and the one worthwhile candidate, ``row_write``, would gain
 about 0.3 mW. It stays listed as an option for a later revision.
+
+Revision 1.5: fixed pin map
+---------------------------
+
+Up to release 1.4 the floorplan gave each interface a stretch of edge and
+left the place of each pin inside it to the pin placer, which set it from
+the netlist. Bus bits then lay out of order, and the places changed with
+every netlist and differed between the grades. From revision 1.5 every
+signal pin and both supplies' straps have one fixed place, the same in
+both grades, in the pin map ``flow/pin_map.tsv``. The floorplan script
+places each pin from it with ``place_pin``, and the PDN script takes the
+M8 and M9 straps' width, pitch and offset from it. The map is written by
+``scripts/pin_map.py`` from the rules below. Limits, outline, macros,
+modes, spare rules and the power goals of release 1.4 are unchanged, and
+so is the RTL.
+
+Pitch
+~~~~~
+
+The tightest stretch is the east edge below the extrinsic pair, which
+must hold the 110 ``ext_*`` pins in 28.2 um (y 14.16 to 42.36 um), so at
+most 0.256 um a pin. We take 0.24 um, five M4 or M5 tracks of 0.048 um,
+on every edge:
+
+- It is the widest whole number of tracks that fits the east stretch with
+  a gap left at each end.
+- The chip's router gets four free tracks between two pins, enough to
+  bring a wire to each pin on its own track and to drop a via beside it
+  without reaching the next pin's wire.
+- On the north and south edges a pin every fifth track stays clear of the
+  core grid's M5 straps. They are 0.12 um wide every 2.16 um (45 tracks),
+  from x = 3.24 um, and each blocks tracks 21 to 24 of its 45. Pins sit
+  on tracks whose number is a multiple of five, so every pin's wire can
+  run straight into the core on M5.
+- It keeps each bus short, close to its port registers.
+
+Pins take the least size of their layer, 0.024 um across and 0.084 um
+deep (the layer's least area is 0.002 um2), and touch the die edge. Pin
+centres sit on the track grid, x = 0.012 + 0.24 n um on M5 and
+y = 0.012 + 0.24 n um on M4. Interfaces are four empty slots apart
+(1.2 um between their nearest pins), and the AXI channels and the two
+scan buses one empty slot apart.
+
+Order
+~~~~~
+
+Each interface keeps the stretch that the floorplan gave it up to release
+1.4, and its port registers stand against its pins (every port is
+registered at the edge).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge and stretch (um)
+     - Pins, in order
+     - Reason
+   * - South, clock corner, x 2.16 to 18.36
+     - ``clk``, ``rst_n``, gap, ``axi_clk``, ``axi_rst_n`` (x 15.13 to
+       16.81)
+     - Each clock beside its reset, at the east end of the corner, next
+       to the root buffers and the core
+   * - South, slot 0 channel mouth, x 35.08 to 51.08
+     - ``fe_valid``, ``fe_data[0]`` to ``[11]`` eastwards (x 41.77 to
+       44.65)
+     - The even position's field, A0 then B0, centred on the mouth
+   * - South, slot 1 channel mouth, x 84.52 to 100.52
+     - ``fe_sector_start``, ``fe_data[12]`` to ``[23]`` eastwards (x 91.21
+       to 94.09)
+     - The same for the odd position, A1 then B1
+   * - East, y 2.16 to 14.16
+     - ``llr_data[0]`` to ``[5]`` northwards, ``llr_last``, ``llr_valid``
+       (y 7.45 to 9.13)
+     - Output stage at the south-east corner; centred on the stretch
+   * - East, y 14.16 to 42.36
+     - ``ext_data[0]`` to ``[107]`` northwards, ``ext_ready``,
+       ``ext_valid`` (y 15.37 to 41.53)
+     - Both extrinsic macros are flipped, so their data pins run from
+       ``wd_in[107]`` at the bottom (56.4 um) up to ``wd_in[0]``. Bit 107
+       is the top pin, next to the lowest data pin of the nearer macro E1,
+       and the handshake faces the macros' control pins at the channel
+       mouth
+   * - North, x 2.16 to 106.62 (west of the weight store's pin escape)
+     - ``scan_en``, ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``,
+       gap, ``irq``, gap, read address, write address, write response,
+       read data, write data channels (x 73.21 to 105.85)
+     - The register file and AXI slave sit at the east end of the stretch,
+       so the bus ends there, with the write data channel last, beside
+       the weight store that it also feeds. Each channel has its valid and
+       ready on the west and its payload from bit 0 eastwards, the unused
+       address bits 0 and 1 included. Scan is timed at 10 ns and takes
+       the west end
+
+Supply pins
+~~~~~~~~~~~
+
+The M8 (horizontal) and M9 (vertical) straps are the block's supply pins,
+0.64 um wide every 17.28 um over the core, with VSS first and VDD 8.64 um
+after it. The map gives one row for each net and layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - First centre (um)
+     - Pitch (um)
+     - Width (um)
+     - Straps
+   * - VSS
+     - M8
+     - y 6.48
+     - 17.28
+     - 0.64
+     - 7
+   * - VDD
+     - M8
+     - y 15.12
+     - 17.28
+     - 0.64
+     - 7
+   * - VSS
+     - M9
+     - x 6.48
+     - 17.28
+     - 0.64
+     - 12
+   * - VDD
+     - M9
+     - x 15.12
+     - 17.28
+     - 0.64
+     - 11
+
+Checks
+~~~~~~
+
+- ``make check-floorplan`` runs ``scripts/check_pins.tcl`` after the
+  floorplan check, on the placed design in CI and on each final layout in
+  ``make signoff``. It holds every signal pin to its map row (layer,
+  centre, size, and the edge it touches), every port to having a row, and
+  every strap to its net's row (layer, width, count, centres within
+  1 nm of offset plus a whole number of pitches, and a length across the
+  core). ``make test-layout-checks`` shows it failing on a pin moved one
+  slot and on a strap moved one M9 track.
+- The hand-off read-back compares each grade's LEF pins and straps with
+  the map in the same way, and ``make test-backend-checks`` shows it
+  failing on a LEF with one pin moved one slot.
+- ``make ports`` gives the worst setup slack at SS and hold slack at FF of
+  each interface's port paths, for the run records.
