@@ -47,3 +47,14 @@ doc/images/$(LEVEL)_spares.png: $(FINAL_GDS) $(REPORTS)/spares.tsv scripts/spare
 	mkdir -p $(@D)
 	python3 scripts/spare_boxes.py $(REPORTS)/spares.tsv $(FINAL_DEF) $(REPORTS)/spare_boxes.tsv $(LEF_MACROS)
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/box_picture.py $(FINAL_GDS) $(REPORTS)/spare_boxes.tsv $@
+
+# PIN PICTURE
+# The signal pins along each edge. PIN_PICTURE_DEF may name another release's
+# final DEF for a comparison.
+PIN_PICTURE_DEF ?= $(FINAL_DEF)
+PIN_PICTURE     ?= doc/images/$(LEVEL)_pins.png
+
+.PHONY: pin-picture
+pin-picture: $(PIN_PICTURE_DEF) flow/pin_picture.py
+	mkdir -p $(dir $(PIN_PICTURE))
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/pin_picture.py $(PIN_PICTURE_DEF) $(PIN_PICTURE)
