@@ -13,24 +13,55 @@ The die is 203.47 x 128.52 um (26,150 um2), with the core 2.16 um inside it
 on every side. Pins sit on M5 on the north and south edges and on M4 on the
 east edge. The west edge carries none.
 
+From release 1.5 every pin has one fixed place, the same in both grades,
+given by the pin map ``flow/pin_map.tsv`` (centres in um from the die's
+south-west corner). The map is the block's interface: the LEF of each
+grade holds exactly its shapes, and any later change to it is an interface
+change that these notes will name. Pins are 0.024 um across and 0.084 um
+deep, touch the die edge, and sit on the layer's track grid at a pitch of
+0.24 um (five tracks). Buses are in index order, with their handshake pins
+beside them.
+
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-     - Ports
-   * - North
-     - 124 on M5
-     - AXI4-Lite, ``irq``, scan
-   * - East
-     - 118 on M4
-     - ``ext_*`` and ``llr_*``
-   * - South
-     - 26 on M5
-     - ``fe_*``
-   * - South, at the west corner
-     - 4 on M5
-     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``
+   * - Edge, layer
+     - Pins, in order along the edge
+     - First and last centre (um)
+   * - South, M5
+     - ``clk``, ``rst_n``, gap, ``axi_clk``, ``axi_rst_n``
+     - x 15.132 to 16.812
+   * - South, M5
+     - ``fe_valid``, ``fe_data[0]`` to ``[11]``, eastwards
+     - x 41.772 to 44.652
+   * - South, M5
+     - ``fe_sector_start``, ``fe_data[12]`` to ``[23]``, eastwards
+     - x 91.212 to 94.092
+   * - East, M4
+     - ``llr_data[0]`` to ``[5]``, ``llr_last``, ``llr_valid``, northwards
+     - y 7.452 to 9.132
+   * - East, M4
+     - ``ext_data[0]`` to ``[107]``, ``ext_ready``, ``ext_valid``,
+       northwards
+     - y 15.372 to 41.532
+   * - North, M5
+     - ``scan_en``, ``scan_in[0]`` to ``[7]``, gap, ``scan_out[0]`` to
+       ``[7]``, eastwards
+     - x 73.212 to 77.292
+   * - North, M5
+     - ``irq``
+     - x 78.492
+   * - North, M5
+     - AXI read address, write address, write response, read data and
+       write data channels, eastwards, each with valid and ready first and
+       its payload from bit 0, one empty slot between channels
+     - x 79.692 to 105.852
+
+A gap between interfaces is four empty slots (1.2 um between the nearest
+pins). The supply pins are the M8 and M9 straps, 0.64 um wide every
+17.28 um, VSS from 6.48 um and VDD from 15.12 um (y on M8, x on M9), with
+7 straps of each net on M8, 12 of VSS and 11 of VDD on M9. The plan
+derives the pitch and order.
 
 Clocks
 ------
@@ -107,7 +138,8 @@ Hand-off views
 
 ``make handoff`` builds the views below in ``build/nnd/handoff/`` from a
 clean checkout and reads each of them back (``LEVEL=nnd_1250`` for the
-1.25 GHz grade). None of them is committed.
+1.25 GHz grade). The read-back holds every pin and supply strap of the LEF
+to the pin map. None of the views is committed.
 
 .. list-table::
    :header-rows: 1
@@ -163,15 +195,14 @@ file names, in its own folder.
      - ``build/nnd_1250/handoff/``
      - 1.1 to 1.4
 
-The outline, the ports, the edge, layer, shape and region of every pin,
-the supply pins, the macros and their placement, the modes, the port
-budgets and every requirement of these notes are the same in both grades.
-The place of each pin inside its region is not: the pin placer sets it
-from each grade's netlist, and 176 of the 272 signal pins stand elsewhere
-in the two grades of release 1.4. Either block fits the same outline and
-supply grid, but the chip's wires to the block must follow the LEF of the
-grade that is placed, so a swap of grades needs the chip's routing to the
-block redone. Synthesis maps each grade to its own period, so the netlists
+The outline, the ports, the place, layer and shape of every pin, the
+supply pins, the macros and their placement, the modes, the port budgets
+and every requirement of these notes are the same in both grades. From
+release 1.5 the pins come from one map in both grades, so either grade
+fits the same slot and the chip's wires to the block serve both. Up to
+release 1.4 the pin placer set each pin's place inside its region from
+the grade's netlist, and 176 of the 272 signal pins stood elsewhere in the
+two grades of release 1.4. Synthesis maps each grade to its own period, so the netlists
 differ, and with them the GDS, the SPEF, the arcs of the Liberty views, the
 arrivals in the SDC files and the order of the flops in each scan chain.
 Take every file of one grade from that grade's folder: a view of one grade
