@@ -1511,6 +1511,71 @@ module nnd_tb;
     steps(20);
     check_status("after the arithmetic passes");
     read_check(PASSES, 6);
+
+    layer_one_sum_bits();
+  endtask
+
+  // LAYER-ONE SUM BITS
+  // Each hidden channel reads one tap of A or B at unit weight, with no bias,
+  // and layer two adds the channels at unit weight with alternating signs and
+  // no shift. Samples from 0 to 7 keep every sum and every LLR well inside the
+  // rails, so a change in any low bit of a channel's layer-one sum moves the
+  // LLR. Shifts 0 and 1 keep bit 1 of the sum above the rounding.
+  localparam int SUM_BITS_SECTOR = 3;
+  localparam int SUM_BITS_SETS [2] = '{14, 15};
+
+  function automatic weight_set_t sum_bits_weights(int shift);
+    weight_set_t set = '0;
+    int channel_input [5] = '{0, 1, 0, 1, 0};
+    int channel_tap [5] = '{0, 0, -1, -1, 1};
+    for (int k = 0; k < 5; k++) begin
+      set[6 * ((3 * k + channel_input[k]) * 7 + channel_tap[k] + 3) +: 6] = 6'd1;
+      set[630 + 6 * (3 * k + 1) +: 6] = k % 2 == 0 ? 6'd1 : 6'h3F;
+    end
+    set[792 +: 4] = 4'(shift);
+    return set;
+  endfunction
+
+  function automatic void small_sector(int sector);
+    for (int i = 0; i < SECTOR_BEATS; i++)
+      sector_store[sector * SECTOR_BEATS + i] = {6'(next_random() % 8), 6'(next_random() % 8),
+                                                6'(next_random() % 8), 6'(next_random() % 8)};
+  endfunction
+
+  // A hidden value or an LLR within two steps of a rail would hide a change of the sum.
+  function automatic void check_sum_bits_case(int sector, int shift);
+    compute_expected(sector, -1, 1, sum_bits_weights(shift));
+    for (int k = 0; k < hidden; k++)
+      for (int n = 0; n < POSITIONS; n++)
+        if (model_hidden_value[k][n] > 29) begin
+          fail($sformatf("shift %0d: hidden value %0d of channel %0d at position %0d", shift,
+                         model_hidden_value[k][n], k, n));
+          return;
+        end
+    for (int n = 0; n < POSITIONS; n++)
+      if (model_plain[n] > 29 || model_plain[n] < -30) begin
+        fail($sformatf("shift %0d: LLR %0d at position %0d", shift, model_plain[n], n));
+        return;
+      end
+  endfunction
+
+  task automatic layer_one_sum_bits();
+    int slot;
+    phase = "layer-one sums with shifts 0 and 1";
+    cycle_limit = cycle + 40000;
+    random_state = 32'h5EED_0003;
+    small_sector(SUM_BITS_SECTOR);
+    for (int i = 0; i < 2; i++) begin
+      check_sum_bits_case(SUM_BITS_SECTOR, i);
+      write_set(SUM_BITS_SETS[i], sum_bits_weights(i));
+    end
+    send_sector(SUM_BITS_SECTOR);
+    slot = slot_sector[0] == SUM_BITS_SECTOR ? 0 : 1;
+    queue_pass(slot, SUM_BITS_SETS[0], 1, 0);
+    queue_pass(slot, SUM_BITS_SETS[1], 1, 1);
+    wait_idle();
+    check_status("after the layer-one sum passes");
+    read_check(PASSES, 8);
   endtask
 
   // RANDOM
@@ -2035,6 +2100,7 @@ module nnd_tb;
           steps(10);
           check_status("after the case");
         end
+
   endtask
 
   // COLLISIONS
@@ -2182,6 +2248,7 @@ module nnd_tb;
     read_check(SECTORS, {16'(sectors_aborted), 16'(sectors_dropped)});
     read_check(PASSES, 6);
     check_status("at the end");
+
   endtask
 
   // SECTOR COUNTERS
