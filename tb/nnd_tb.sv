@@ -2249,6 +2249,61 @@ module nnd_tb;
     read_check(PASSES, 6);
     check_status("at the end");
 
+    start_flag_alone();
+  endtask
+
+  // START FLAG WITHOUT A BEAT
+  // A start flag with fe_valid low carries nothing, with both slots FREE, in
+  // the middle of a capture and with both slots FULL. The flag lasts three
+  // cycles and the data changes under it.
+  task automatic fe_start_alone(int count);
+    fe_valid = 1'b0;
+    fe_sector_start = 1'b1;
+    repeat (count) begin
+      fe_data = 24'(next_random());
+      step();
+    end
+    fe_sector_start = 1'b0;
+    fe_idle(4);
+  endtask
+
+  task automatic check_start_alone(string where);
+    check_status(where);
+    read_check(SECTORS, {16'(sectors_aborted), 16'(sectors_dropped)});
+    check_cause(where);
+  endtask
+
+  task automatic start_flag_alone();
+    int slot;
+
+    phase = "sector start flag without fe_valid, both slots FREE";
+    cycle_limit = cycle + 40000;
+    wait_idle();
+    clear_cause(7'h7F);
+    fe_start_alone(3);
+    check_start_alone("after a start flag alone with both slots FREE");
+
+    phase = "sector start flag without fe_valid inside a sector";
+    send_sector(4, 1000);
+    fe_start_alone(3);
+    send_sector(4, SECTOR_BEATS - 1000, 1000, 0);
+    fe_idle(4);
+    check_start_alone("after a start flag alone inside a sector");
+    slot = slot_sector[0] == 4 ? 0 : 1;
+
+    phase = "sector start flag without fe_valid, both slots FULL";
+    send_sector(5);
+    fe_idle(4);
+    fe_start_alone(3);
+    check_start_alone("after a start flag alone with both slots FULL");
+
+    // Whole passes show that the flag took no beat from the sector around it.
+    phase = "passes over the sectors around the start flags";
+    queue_pass(slot, 3, 1, 1);
+    queue_pass(1 - slot, 6, 1, 1);
+    wait_idle();
+    read_check(PASSES, 8);
+    check_status("after the passes");
   endtask
 
   // SECTOR COUNTERS
