@@ -2101,6 +2101,114 @@ module nnd_tb;
           check_status("after the case");
         end
 
+    reset_across_pass_start();
+  endtask
+
+  // CORE RESET ACROSS A PASS START
+  // A pass queued behind a running one starts a fixed number of cycles after
+  // the running pass's last LLR, which places its weight load to the cycle.
+  // The core is cleared at edge 7 of a core reset, and the reset is placed
+  // so that this edge falls from three cycles before the load's first store
+  // read to three after it. Offset 0 holds the core in reset in the one cycle
+  // between the pass start and its load grant. The running pass ends between
+  // edges 1 and 6 of the reset, except for the earliest offsets, where edge 7
+  // cuts its last LLRs. Nothing of the stopped passes may follow the reset,
+  // and the next pass loads its own set.
+  localparam int ACROSS_FIRST = -3;
+  localparam int ACROSS_LAST = 3;
+
+  // Starts pass A on slot 0 with pass B queued behind it on slot 1, and
+  // returns the edge of pass A's last LLR.
+  task automatic start_pass_pair(output longint last_edge);
+    send_sector(0);
+    send_sector(1);
+    queue_pass(0, 3, 1, 1);
+    queue_pass(1, 12, 1, 1);
+    wait_llr(POSITIONS - 200);
+    last_edge = cycle + POSITIONS - 1 - llr_index;
+  endtask
+
+  task automatic reset_across_pass_start();
+    int start_delay;
+    longint last_edge;
+    longint load_first;
+    longint reset_edge;
+    longint reads_before;
+    longint passes_before;
+    int stopped_before = 0;
+    int stopped_after = 0;
+
+    phase = "core reset across a pass start, calibration";
+    cycle_limit = cycle + 200000;
+    weight_read_edges.delete();
+    record_weight_reads = 1;
+    start_pass_pair(last_edge);
+    wait_passes(passes_done + 2);
+    record_weight_reads = 0;
+    load_first = -1;
+    foreach (weight_read_edges[i])
+      if (load_first < 0 && weight_read_edges[i] > last_edge)
+        load_first = weight_read_edges[i];
+    start_delay = int'(load_first - last_edge);
+    $display("%s: pass B's first weight read %0d cycles after pass A's last LLR", phase, start_delay);
+    if (load_first < 0) begin
+      fail("no weight load of the queued pass seen after the running pass's last LLR");
+      return;
+    end
+    read_check(PASSES, 2);
+
+    for (int offset = ACROSS_FIRST; offset <= ACROSS_LAST; offset++) begin
+      phase = $sformatf("core reset clearing the core %0d cycles from a pass's first weight read", offset);
+      core_reset(1);
+      steps(10);
+      weight_read_edges.delete();
+      record_weight_reads = 1;
+      passes_before = passes_done;
+      start_pass_pair(last_edge);
+      while (cycle < last_edge + start_delay + offset - 7)
+        step();
+      core_reset_assert();
+      reset_edge = core_clear_edge;
+      // The core runs until edge 7, so a pass whose last LLR comes before it
+      // ends whole, and the reset then clears what its end set.
+      if (last_edge < reset_edge)
+        pass_aborting = 0;
+      steps(10);
+      core_reset_release();
+      cause_pred = '0;
+      irq_changed();
+      steps(10);
+      record_weight_reads = 0;
+      load_first = -1;
+      foreach (weight_read_edges[i])
+        if (load_first < 0 && weight_read_edges[i] > last_edge)
+          load_first = weight_read_edges[i];
+      if (passes_done - passes_before != (last_edge < reset_edge ? 1 : 0))
+        fail($sformatf("%0d passes ended before the reset", passes_done - passes_before));
+      if (load_first >= 0 && load_first <= reset_edge)
+        stopped_after++;
+      else
+        stopped_before++;
+
+      // After the reset
+      check_status("after the reset");
+      read_check(PASSES, 0);
+      read_check(CAUSE, 0);
+      read_check(SECTORS, 0);
+      steps(300);
+      check_status("300 cycles after the reset");
+
+      reads_before = weight_reads;
+      send_sector(2);
+      queue_pass(0, 13, 1, 1);
+      wait_idle();
+      read_check(PASSES, 1);
+      if (weight_reads - reads_before != 4)
+        fail($sformatf("%0d weight store reads for one pass after the reset, expected 4",
+                       weight_reads - reads_before));
+    end
+    if (!stopped_before || !stopped_after)
+      fail("the resets did not land both before and after the queued pass's weight load began");
   endtask
 
   // COLLISIONS
