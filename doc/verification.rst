@@ -16,6 +16,10 @@ ECO 2 bench below) applied, and it is locked for this revision: the SRAM
 clock gating of release 1.4 must pass it unchanged. Its 12 runs run on the
 RTL of both grades, which now holds ``CAUSE[6]`` ``LLR_CLIPPED``.
 
+Revision 1.5 adds three phases at the end of ``arith``, ``collisions`` and
+``reset_waiting`` (section Revision 1.5 bench). The RTL is that of release
+1.4, and every earlier run and check is kept as it was.
+
 Reference model and vectors
 ---------------------------
 
@@ -45,7 +49,8 @@ Bench runs
    * - ``arith``
      - Rounding ties of both signs, saturation of both layers and of
        y - E, both sector edges, shifts 0 and 15, extreme weights, biases
-       and sums
+       and sums. From revision 1.5, two passes whose layer-one sums stay
+       far from the rails at layer-one shifts 0 and 1
    * - ``random`` (seeds 1 and 2)
      - Random weights and samples against the in-bench model
    * - ``core_reset``
@@ -60,9 +65,13 @@ Bench runs
        ``irq`` must be low from edge 4 of every AXI reset.
    * - ``reset_waiting``
      - Each reset alone while a weight-store read, a weight-store write or
-       a command write waits behind a weight load
+       a command write waits behind a weight load. From revision 1.5, core
+       resets that clear the core from three cycles before to three after
+       a queued pass's first weight read
    * - ``collisions``
-     - Every case of the interface document's Collisions section
+     - Every case of the interface document's Collisions section. From
+       revision 1.5, a start flag without ``fe_valid`` with both slots FREE,
+       inside a sector and with both slots FULL
    * - ``crossing``
      - Back-to-back command writes and cause clears, and weight-store
        reads at every offset of a weight load after core resets released
@@ -311,16 +320,14 @@ logic that the draws of Mutant draws did not reach:
   (seed 6, 25) change only ``bresp`` or ``rdata`` while their valid is low.
   The weight row gates without the reset term (seed 3, 18) leave the weight
   registers as they were, which the interface allows (Resets).
-- not analyzed to the end: the pipeline clock gate held open (seed 1, 12,
-  seed 3, 14, seed 7, 16) and the inverted acknowledge condition of
-  ``ack_seen`` (seed 3, 107). We expect both to be invisible.
-- misses, open: bit 1 of layer one's sum register inverted (seed 3, 20),
-  an arithmetic fault that no run shows. We have not yet found which
-  weights and shifts expose it. ``sector_start`` taken without
-  ``fe_valid`` (seed 3, 96), which a start flag held without a valid beat
-  would show (Front-end port). The lost reset of ``load_request`` (seed 3,
-  108), which shows only for a core reset in the one cycle between a pass
-  start and its weight load grant.
+- not analyzed to the end at release 1.4: the pipeline clock gate held
+  open (seed 1, 12, seed 3, 14, seed 7, 16) and the inverted acknowledge
+  condition of ``ack_seen`` (seed 3, 107). Revision 1.5 bench finds both
+  invisible.
+- misses at release 1.4: bit 1 of layer one's sum register inverted (seed
+  3, 20), ``sector_start`` taken without ``fe_valid`` (seed 3, 96) and the
+  lost reset of ``load_request`` (seed 3, 108). Revision 1.5 bench catches
+  the first two and finds the third invisible.
 
 With these two checks, seeds 3, 7 and 8 were drawn again
 (``make mutant-draws LEVEL=nnd_eco2 THREADS=4 MUTANT_SEEDS="3 7 8"
@@ -580,6 +587,318 @@ caught. The seed 12 mutant
 in the cycle a pass starts, and it survived until the sweep above used
 limits that no other pass of the run uses.
 
+Revision 1.5 bench
+------------------
+
+Revision 1.5 answers the three misses and the two open survivors of the
+release 1.4 draws. Each new phase comes at the end of a run other than
+``workload``, after that run's checks, so every earlier check runs as
+before and the bench keeps its 12 runs. ``workload`` gives the same figures
+as at release 1.4 (``cycles`` 37,015, ``first_llr_cycles`` 15 and
+``pass_cycles`` 4,608) and the same activity for power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Run
+     - Phase
+     - What it checks
+   * - ``arith``
+     - layer-one sums with shifts 0 and 1
+     - Two first-iteration passes over one sector whose A and B samples
+       lie between 0 and 7. Each hidden channel reads one tap at weight 1
+       and no bias (A at t = 0, B at 0, A at -1, B at -1 and A at +1 for
+       channels 0 to 4). Layer two adds the channels at t = 0 with weights
+       +1 and -1 in turn, no bias and no shift. Set 14 has layer-one shift 0
+       and set 15 shift 1. Bit 1 of each channel's sum then moves its hidden
+       value by one or two, and the LLR with it. Before the passes the
+       bench checks on its model that no hidden value exceeds 29 and every
+       LLR lies between -30 and 29, so no rail hides the change. Both passes
+       are compared whole with the bench model.
+   * - ``collisions``
+     - sector start flag without ``fe_valid``
+     - ``fe_sector_start`` high for three cycles with ``fe_valid`` low and
+       the data changing, first with both slots FREE, then at beat 1,000 of
+       a sector being captured, then with both slots FULL. After each flag
+       ``STATUS``, ``SECTORS`` and ``CAUSE`` must read as before. The
+       interrupted sector must still complete, and passes over both sectors
+       must match the model, so the flag took no beat.
+   * - ``reset_waiting``
+     - core reset across a pass start
+     - A pass queued on a FULL slot starts when the running pass has
+       drained, and its first weight read comes 2 cycles after the running
+       pass's last LLR. Seven core resets clear the core (edge 7) from three
+       cycles before that read to three after it. At offset 0 the core is in
+       reset in the one cycle between the pass start and its load grant.
+       After each reset no LLR may come, ``STATUS``, ``PASSES``, ``CAUSE``
+       and ``SECTORS`` must read 0, and a pass on a new sector and another
+       set must make four weight reads and match the model. The run fails
+       unless the resets fall both before and after the load begins.
+
+In the reset sweep the running pass's last LLR falls between edges 1 and 6
+of the reset, except at offsets -3 and -2, where edge 7 cuts it. The core
+runs until edge 7 (interface, section Resets), so the phase expects that
+pass to end with ``llr_last``, and the reset then clears ``PASS_DONE`` and
+``PASSES``. We checked with a probe outside the bench that offset 0 is the
+only reset of the run that holds the core in reset with a load request
+pending.
+
+The two cases that catch their mutants fail as follows, each rerun from
+``mutants/runs/NUMBER.log.cmd`` of the seed 3 draw on the final bench
+(``build/signoff/final/mutants_nnd_seed3``). The same runs pass with no
+mutant.
+
+.. code-block:: text
+
+   19 (arith)       BENCH FAIL layer-one sums with shifts 0 and 1: LLR 0 of pass 7 is 3,
+                    expected 5 (clk cycle 35938)
+   96 (collisions)  BENCH FAIL sector start flag without fe_valid, both slots FREE: STATUS
+                    after a start flag alone with both slots FREE is 00000001, expected
+                    00000000 (clk cycle 43703)
+
+The release 1.4 notes number the mutants as drawn on ``nnd_eco2``. On the
+head RTL seed 3 draws layer one's sum bit as 19, not 20, and keeps 14, 96,
+107 and 108. Seeds 1 and 7 no longer draw the pipeline gate held open;
+their numbers 12 and 16 are now the capture's word end (a survivor, below)
+and a gated clock of a sample macro (caught).
+
+Verdicts of revision 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Draw, number
+     - Mutation
+     - Verdict
+   * - seed 3, 19
+     - bit 1 of layer one's sum register inverted (``nnd_layer1.sv:66``)
+     - Caught by ``arith`` (layer-one sums with shifts 0 and 1).
+   * - seed 3, 96
+     - ``beat_valid`` stuck at 1 in ``sector_start``
+       (``nnd_sequencer.sv:94``)
+     - Caught by ``collisions`` (start flag without ``fe_valid``).
+   * - seed 3, 14
+     - ``ENA`` of the pipeline clock gate stuck at 1
+       (``nnd_clock_gate.sv:18``)
+     - Invisible under the interface, LLR port, which gives ``llr_data``
+       only with ``llr_valid``. The gate's enable is ``pass_active``, the
+       datapath's busy or the reset, so it is open from every pass start
+       until the last LLR has left layer two. Held open, the datapath also
+       clocks between passes. Its valid, first and last flags are reset and
+       shift in the low ``x_valid``, and ``pass_clipped`` moves only with
+       ``llr_valid``, so ``llr_valid``, ``llr_last`` and ``CAUSE[6]`` do
+       not change. The data registers take new values from the idle inputs.
+       They reach ``llr_data`` while ``llr_valid`` is low, and a pass's own
+       positions overwrite every stage before its first LLR, with the tap
+       masks dropping the neighbours outside the pass. A probe outside the
+       bench counted ``llr_data`` changing 91 times while ``llr_valid`` was
+       low in ``workload`` on the RTL and 96 times with the mutant, and the
+       bench passes all 12 runs with it.
+   * - seed 3, 107
+     - ``acknowledged`` inverted as the condition of ``ack_seen``
+       (``nnd_axi_slave.sv:113``)
+     - Invisible under the interface, AXI4-Lite port (one transfer at a
+       time, readies low while a transfer or its response is pending).
+       ``ack_seen`` is read only in ``acknowledged``, which needs
+       ``pending``. ``ack_toggle`` changes only once per transfer, after it
+       is taken, so while a transfer waits both versions hold ``ack_seen``
+       at the old toggle. At the acknowledge the mutant keeps the old value
+       for one ``axi_clk`` cycle, in which ``pending`` has just fallen, and
+       takes the new one at the next edge. The response valid set with the
+       acknowledge and the registered readies keep the next transfer from
+       being taken for at least two more edges. Both resets clear
+       ``ack_seen`` and ``ack_toggle`` in both versions.
+   * - seed 3, 108
+     - lost reset of ``load_request`` (``nnd_sequencer.sv:173``)
+     - Invisible under the interface, Resets (reset held at least 8
+       ``clk`` cycles, weight registers that no port shows and that the
+       next pass start loads again). The reset holds the weight store in
+       IDLE, where a pending request is granted at once, so a request that
+       the reset did not clear is cleared by its own grant in the next
+       reset cycle. That grant's store read changes nothing that leaves the
+       block, since the reset holds the row captures and ``grant_delay`` at
+       zero and the next pass reloads all four rows. The new phase of
+       ``reset_waiting`` puts the core's reset in that cycle, and the
+       mutant passes it and every other run.
+   * - seed 2, 23
+     - the weight store's clock gate enabled in the ``ACCESS_READ`` state
+       (``nnd_weights.sv:123``)
+     - Invisible under the interface, Registers (``WEIGHTS``). The store
+       then sees one more clock edge, with ``ce`` low, at the end of the
+       read cycle of an access. The word read in the cycle before is taken
+       into the write merge and the register file's read data at that same
+       edge. After it the macro's read data is used by nothing until the
+       next store read, because the merge is taken only in the read state
+       and the access read data only when an access completes. The
+       project's macro model drives its read data unknown after such an
+       edge, and no run sees it.
+
+Every other survivor of the final draws has a verdict from release 1.4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Draw, number
+     - Verdict
+   * - default, 1, 13, 21, 93 and 107
+     - As default 0, 12, 20, 93 and 107 (Mutant draws)
+   * - seed 1, 12
+     - ``word_end`` stuck at 1 (``nnd_capture.sv:56``). As seed 2, 11 (Mutant draws). The start beat also writes its partial
+       word, at the word address left by the sector before, and the new
+       sector writes that word in full before its slot is FULL.
+   * - seed 1, 21 and 109
+     - As seed 1, 21 and 109 of the ECO 2 draws (ECO 2 bench)
+   * - seed 2, 10; seed 7, 91
+     - As seed 2, 11 (Mutant draws)
+   * - seed 2, 103
+     - Lost reset of layer one's ``first``, as default 93
+   * - seed 3, 6 and 22
+     - As seed 3, 6 and 18 of the ECO 2 draws (ECO 2 bench)
+   * - seed 4, 16 and 21; seed 9, 95; seed 12, 107; seed 8, 91;
+       seed 13, 94
+     - Busy terms, as default 12
+   * - seed 5, 104
+     - Lost reset of the window's ``valid``, as default 107
+   * - seed 6, 11, 22 and 25
+     - As seed 6, 10, 22 and 25 of the ECO 2 draws (ECO 2 bench)
+   * - seed 7, 105
+     - As seed 7, 105 of the ECO 2 draws (ECO 2 bench)
+   * - seed 9, 105
+     - As seed 9, 107 (Mutant draws)
+   * - seed 9, 17
+     - Miss, as before. Bit 21 of the pass count needs 2,097,152 passes.
+   * - seed 12, 95 and 98
+     - As seed 12, 95 and 98 (Mutant draws)
+   * - seed 13, 6
+     - As seed 13, 5 (Mutant draws)
+
+Each verdict was reached from the RTL, one by one, and the draw ran every
+run on each of these mutants. Sign-off's proof settled none of them within
+its minute, so they all still count against the draws.
+
+Draws of revision 1.5
+~~~~~~~~~~~~~~~~~~~~~
+
+All draws run the final bench on ``signoff/nnd.toml``. The default draw is
+``signoff run signoff/nnd.toml --only mutants -j 4 --out
+build/signoff/final_mutants_default``, and the seeds are ``make
+mutant-draws LEVEL=nnd THREADS=4 MUTANT_SEEDS="..."
+SIGNOFF_OUT=build/signoff/final``, one folder each
+(``final/mutants_nnd_seedN``). The "before" figures are those of release
+1.4 above: the after figures of Mutant draws for the default draw and
+seeds 2, 5, 9, 12 and 13, and those of the ECO 2 draws on ``nnd_eco2`` for
+seeds 1, 3, 4, 6, 7 and 8 (seeds 3, 7 and 8 as drawn again in ``after2``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 13 13 13 13
+
+   * - Draw
+     - Output folder under ``build/signoff``
+     - All, before
+     - Control, before
+     - All, after
+     - Control, after
+   * - default
+     - ``final_mutants_default``
+     - 27/30
+     - 18/20
+     - 27/30
+     - 18/20
+   * - seed 1
+     - ``final/mutants_nnd_seed1``
+     - 27/30
+     - 19/20
+     - 28/30
+     - 19/20
+   * - seed 2
+     - ``final/mutants_nnd_seed2``
+     - 29/30
+     - 19/20
+     - 28/30
+     - 19/20
+   * - seed 3
+     - ``final/mutants_nnd_seed3``
+     - 26/30
+     - 17/20
+     - 27/30
+     - 18/20
+   * - seed 4
+     - ``final/mutants_nnd_seed4``
+     - 28/30
+     - 20/20
+     - 28/30
+     - 20/20
+   * - seed 5
+     - ``final/mutants_nnd_seed5``
+     - 30/30
+     - 19/20
+     - 30/30
+     - 19/20
+   * - seed 6
+     - ``final/mutants_nnd_seed6``
+     - 27/30
+     - 20/20
+     - 27/30
+     - 20/20
+   * - seed 7
+     - ``final/mutants_nnd_seed7``
+     - 29/30
+     - 18/20
+     - 30/30
+     - 18/20
+   * - seed 8
+     - ``final/mutants_nnd_seed8``
+     - 30/30
+     - 19/20
+     - 30/30
+     - 19/20
+   * - seed 9
+     - ``final/mutants_nnd_seed9``
+     - 29/30
+     - 18/20
+     - 29/30
+     - 18/20
+   * - seed 12
+     - ``final/mutants_nnd_seed12``
+     - 30/30
+     - 17/20
+     - 30/30
+     - 17/20
+   * - seed 13
+     - ``final/mutants_nnd_seed13``
+     - 29/30
+     - 19/20
+     - 29/30
+     - 19/20
+
+Only seed 3 gains from the new phases (mutants 19 and 96). The other
+changes come from the draws themselves, which follow the RTL. Release 1.4's
+SRAM clock gates add mutants that the release 1.3 and ``nnd_eco2`` draws
+could not hold, such as seed 2's number 23 above, and seeds 1 and 7 lose
+the pipeline gate held open. The same seed 3 draw on the release 1.4 bench
+and the head RTL (``build/signoff/mutants_base_seed3``) gave 26/30 and
+17/20, with 19 and 96 among its survivors. The new phases only add checks
+after the old ones, so no mutant that the release 1.4 bench catches can
+survive the new one.
+
+Bench time
+~~~~~~~~~~
+
+``signoff run signoff/nnd.toml --only design,bench,coverage -j 4 --out
+build/signoff/final_bench_coverage`` passes all three checks. Its 12 runs
+take 13.85 s together (``rtl_simulation_s``, the sum of the runs' CPU
+times in their logs), against sign-off's limit of 40 s. ``crossing`` takes
+7.8 s of it, ``limit`` 2.4 s and ``reset_waiting`` 1.0 s. The release 1.4
+bench took 10.61 s in ``build/signoff/bench_base``, run at another load of
+the machine. Coverage is 100% of 500 lines and of 204 branches.
+``make bench-sizes SIM_THREADS=2 THREADS=4`` passes all 24 runs at
+``HIDDEN`` 3 and 4.
+
 SRAM clock gating
 -----------------
 
@@ -615,3 +934,11 @@ Not tested
 - The clear of a ``CAUSE`` bit racing a new event can only be checked from
   outside for the bit staying set and ``irq`` not falling at the sampled
   offsets. A one-cycle dip between ``axi_clk`` edges would not be seen.
+- A pass whose last LLR falls between edges 1 and 6 of a core reset. The
+  interface clears the core at edge 7 and holds ``llr_valid`` low only
+  after it, and the RTL emits such a pass whole, with ``llr_last``. The
+  bench's monitor, held as it was, takes every pass that runs at edge 1 as
+  stopped and fails on its ``llr_last``. Only the new phase of
+  ``reset_waiting`` reaches this window, and it states the RTL's reading
+  for its own resets. The interface could say which pass counts as in
+  flight.
