@@ -1511,6 +1511,71 @@ module nnd_tb;
     steps(20);
     check_status("after the arithmetic passes");
     read_check(PASSES, 6);
+
+    layer_one_sum_bits();
+  endtask
+
+  // LAYER-ONE SUM BITS
+  // Each hidden channel reads one tap of A or B at unit weight, with no bias,
+  // and layer two adds the channels at unit weight with alternating signs and
+  // no shift. Samples from 0 to 7 keep every sum and every LLR well inside the
+  // rails, so a change in any low bit of a channel's layer-one sum moves the
+  // LLR. Shifts 0 and 1 keep bit 1 of the sum above the rounding.
+  localparam int SUM_BITS_SECTOR = 3;
+  localparam int SUM_BITS_SETS [2] = '{14, 15};
+
+  function automatic weight_set_t sum_bits_weights(int shift);
+    weight_set_t set = '0;
+    int channel_input [5] = '{0, 1, 0, 1, 0};
+    int channel_tap [5] = '{0, 0, -1, -1, 1};
+    for (int k = 0; k < 5; k++) begin
+      set[6 * ((3 * k + channel_input[k]) * 7 + channel_tap[k] + 3) +: 6] = 6'd1;
+      set[630 + 6 * (3 * k + 1) +: 6] = k % 2 == 0 ? 6'd1 : 6'h3F;
+    end
+    set[792 +: 4] = 4'(shift);
+    return set;
+  endfunction
+
+  function automatic void small_sector(int sector);
+    for (int i = 0; i < SECTOR_BEATS; i++)
+      sector_store[sector * SECTOR_BEATS + i] = {6'(next_random() % 8), 6'(next_random() % 8),
+                                                6'(next_random() % 8), 6'(next_random() % 8)};
+  endfunction
+
+  // A hidden value or an LLR within two steps of a rail would hide a change of the sum.
+  function automatic void check_sum_bits_case(int sector, int shift);
+    compute_expected(sector, -1, 1, sum_bits_weights(shift));
+    for (int k = 0; k < hidden; k++)
+      for (int n = 0; n < POSITIONS; n++)
+        if (model_hidden_value[k][n] > 29) begin
+          fail($sformatf("shift %0d: hidden value %0d of channel %0d at position %0d", shift,
+                         model_hidden_value[k][n], k, n));
+          return;
+        end
+    for (int n = 0; n < POSITIONS; n++)
+      if (model_plain[n] > 29 || model_plain[n] < -30) begin
+        fail($sformatf("shift %0d: LLR %0d at position %0d", shift, model_plain[n], n));
+        return;
+      end
+  endfunction
+
+  task automatic layer_one_sum_bits();
+    int slot;
+    phase = "layer-one sums with shifts 0 and 1";
+    cycle_limit = cycle + 40000;
+    random_state = 32'h5EED_0003;
+    small_sector(SUM_BITS_SECTOR);
+    for (int i = 0; i < 2; i++) begin
+      check_sum_bits_case(SUM_BITS_SECTOR, i);
+      write_set(SUM_BITS_SETS[i], sum_bits_weights(i));
+    end
+    send_sector(SUM_BITS_SECTOR);
+    slot = slot_sector[0] == SUM_BITS_SECTOR ? 0 : 1;
+    queue_pass(slot, SUM_BITS_SETS[0], 1, 0);
+    queue_pass(slot, SUM_BITS_SETS[1], 1, 1);
+    wait_idle();
+    check_status("after the layer-one sum passes");
+    read_check(PASSES, 8);
   endtask
 
   // RANDOM
@@ -2035,6 +2100,115 @@ module nnd_tb;
           steps(10);
           check_status("after the case");
         end
+
+    reset_across_pass_start();
+  endtask
+
+  // CORE RESET ACROSS A PASS START
+  // A pass queued behind a running one starts a fixed number of cycles after
+  // the running pass's last LLR, which places its weight load to the cycle.
+  // The core is cleared at edge 7 of a core reset, and the reset is placed
+  // so that this edge falls from three cycles before the load's first store
+  // read to three after it. Offset 0 holds the core in reset in the one cycle
+  // between the pass start and its load grant. The running pass ends between
+  // edges 1 and 6 of the reset, except for the earliest offsets, where edge 7
+  // cuts its last LLRs. Nothing of the stopped passes may follow the reset,
+  // and the next pass loads its own set.
+  localparam int ACROSS_FIRST = -3;
+  localparam int ACROSS_LAST = 3;
+
+  // Starts pass A on slot 0 with pass B queued behind it on slot 1, and
+  // returns the edge of pass A's last LLR.
+  task automatic start_pass_pair(output longint last_edge);
+    send_sector(0);
+    send_sector(1);
+    queue_pass(0, 3, 1, 1);
+    queue_pass(1, 12, 1, 1);
+    wait_llr(POSITIONS - 200);
+    last_edge = cycle + POSITIONS - 1 - llr_index;
+  endtask
+
+  task automatic reset_across_pass_start();
+    int start_delay;
+    longint last_edge;
+    longint load_first;
+    longint reset_edge;
+    longint reads_before;
+    longint passes_before;
+    int stopped_before = 0;
+    int stopped_after = 0;
+
+    phase = "core reset across a pass start, calibration";
+    cycle_limit = cycle + 200000;
+    weight_read_edges.delete();
+    record_weight_reads = 1;
+    start_pass_pair(last_edge);
+    wait_passes(passes_done + 2);
+    record_weight_reads = 0;
+    load_first = -1;
+    foreach (weight_read_edges[i])
+      if (load_first < 0 && weight_read_edges[i] > last_edge)
+        load_first = weight_read_edges[i];
+    start_delay = int'(load_first - last_edge);
+    $display("%s: pass B's first weight read %0d cycles after pass A's last LLR", phase, start_delay);
+    if (load_first < 0) begin
+      fail("no weight load of the queued pass seen after the running pass's last LLR");
+      return;
+    end
+    read_check(PASSES, 2);
+
+    for (int offset = ACROSS_FIRST; offset <= ACROSS_LAST; offset++) begin
+      phase = $sformatf("core reset clearing the core %0d cycles from a pass's first weight read", offset);
+      core_reset(1);
+      steps(10);
+      weight_read_edges.delete();
+      record_weight_reads = 1;
+      passes_before = passes_done;
+      start_pass_pair(last_edge);
+      while (cycle < last_edge + start_delay + offset - 7)
+        step();
+      core_reset_assert();
+      reset_edge = core_clear_edge;
+      // The core runs until edge 7, so a pass whose last LLR comes before it
+      // ends whole, and the reset then clears what its end set.
+      if (last_edge < reset_edge)
+        pass_aborting = 0;
+      steps(10);
+      core_reset_release();
+      cause_pred = '0;
+      irq_changed();
+      steps(10);
+      record_weight_reads = 0;
+      load_first = -1;
+      foreach (weight_read_edges[i])
+        if (load_first < 0 && weight_read_edges[i] > last_edge)
+          load_first = weight_read_edges[i];
+      if (passes_done - passes_before != (last_edge < reset_edge ? 1 : 0))
+        fail($sformatf("%0d passes ended before the reset", passes_done - passes_before));
+      if (load_first >= 0 && load_first <= reset_edge)
+        stopped_after++;
+      else
+        stopped_before++;
+
+      // After the reset
+      check_status("after the reset");
+      read_check(PASSES, 0);
+      read_check(CAUSE, 0);
+      read_check(SECTORS, 0);
+      steps(300);
+      check_status("300 cycles after the reset");
+
+      reads_before = weight_reads;
+      send_sector(2);
+      queue_pass(0, 13, 1, 1);
+      wait_idle();
+      read_check(PASSES, 1);
+      if (weight_reads - reads_before != 4)
+        fail($sformatf("%0d weight store reads for one pass after the reset, expected 4",
+                       weight_reads - reads_before));
+    end
+    if (!stopped_before || !stopped_after)
+      fail("the resets did not land both before and after the queued pass's weight load began");
   endtask
 
   // COLLISIONS
@@ -2182,6 +2356,62 @@ module nnd_tb;
     read_check(SECTORS, {16'(sectors_aborted), 16'(sectors_dropped)});
     read_check(PASSES, 6);
     check_status("at the end");
+
+    start_flag_alone();
+  endtask
+
+  // START FLAG WITHOUT A BEAT
+  // A start flag with fe_valid low carries nothing, with both slots FREE, in
+  // the middle of a capture and with both slots FULL. The flag lasts three
+  // cycles and the data changes under it.
+  task automatic fe_start_alone(int count);
+    fe_valid = 1'b0;
+    fe_sector_start = 1'b1;
+    repeat (count) begin
+      fe_data = 24'(next_random());
+      step();
+    end
+    fe_sector_start = 1'b0;
+    fe_idle(4);
+  endtask
+
+  task automatic check_start_alone(string where);
+    check_status(where);
+    read_check(SECTORS, {16'(sectors_aborted), 16'(sectors_dropped)});
+    check_cause(where);
+  endtask
+
+  task automatic start_flag_alone();
+    int slot;
+
+    phase = "sector start flag without fe_valid, both slots FREE";
+    cycle_limit = cycle + 40000;
+    wait_idle();
+    clear_cause(7'h7F);
+    fe_start_alone(3);
+    check_start_alone("after a start flag alone with both slots FREE");
+
+    phase = "sector start flag without fe_valid inside a sector";
+    send_sector(4, 1000);
+    fe_start_alone(3);
+    send_sector(4, SECTOR_BEATS - 1000, 1000, 0);
+    fe_idle(4);
+    check_start_alone("after a start flag alone inside a sector");
+    slot = slot_sector[0] == 4 ? 0 : 1;
+
+    phase = "sector start flag without fe_valid, both slots FULL";
+    send_sector(5);
+    fe_idle(4);
+    fe_start_alone(3);
+    check_start_alone("after a start flag alone with both slots FULL");
+
+    // Whole passes show that the flag took no beat from the sector around it.
+    phase = "passes over the sectors around the start flags";
+    queue_pass(slot, 3, 1, 1);
+    queue_pass(1 - slot, 6, 1, 1);
+    wait_idle();
+    read_check(PASSES, 8);
+    check_status("after the passes");
   endtask
 
   // SECTOR COUNTERS
