@@ -287,6 +287,24 @@ tree and propagated clocks after it. Area is the standard-cell area without fill
      - 0
      - 0
      - 3,725 / 3,793
+   * - 21 record runs, ``nnd`` and ``nnd_1250``
+     - 34673b8
+     - sign-off with ``--record``, SIGNOFF PASS, fixed pin map
+     - +26.5 / +19.7
+     - 0
+     - +6.6 / +8.3
+     - 0
+     - 0
+     - 3,713 / 3,789
+   * - 22 release 1.5, ``nnd`` and ``nnd_1250``
+     - edc0957
+     - sign-off with ``--release``, SIGNOFF PASS, fixed pin map and new bench phases
+     - +26.5 / +19.7
+     - 0
+     - +6.6 / +8.3
+     - 0
+     - 0
+     - 3,713 / 3,789
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``03_backend_bringup.rst``, ``04_first_signoff.rst``,
@@ -295,6 +313,7 @@ Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``09_closed_layout.rst``, ``10_release.rst``, ``11_grade_endpoints.rst``,
 ``12_grade_mapping.rst``, ``13_release_1_1.rst``, ``14_eco1_attempts.rst``,
 ``15_release_1_2.rst``, ``16_release_1_3.rst``, ``17_eco2.rst``,
-``18_eco2_closed.rst``, ``19_release_1_4.rst`` (runs 19 and 20).
+``18_eco2_closed.rst``, ``19_release_1_4.rst`` (runs 19 and 20),
+``21_release_1_5.rst`` (runs 21 and 22).
 ``signoff.csv`` holds the figures of the last recorded sign-off of each of
 the two levels, which sign-off's ``record`` check compares against.
