@@ -7,8 +7,10 @@ with the fix now in the plan and the test or run that covers it. Rows
 D1 to D3 come from a second reading of the plan, rows S1 to S4 from the
 reading of the 1.25 GHz grade, and rows E1 to E5 from the reading of
 ECO 1 (release 1.2), rows V1 to V5 from the reading of revision 1.3
-(spare cells and the metal-only ECO 2), and rows P1 to P3 from the
-reading of revision 1.4 (ECO 2 in the RTL and SRAM clock gating). Bench runs are named by
+(spare cells and the metal-only ECO 2), rows P1 to P3 from the
+reading of revision 1.4 (ECO 2 in the RTL and SRAM clock gating), and
+rows M1 to M4 from the reading of revision 1.5 (fixed pin map and the
+bench's open misses). Bench runs are named by
 their plusargs (``+test=NAME``).
 
 .. list-table::
@@ -377,3 +379,51 @@ their plusargs (``+test=NAME``).
        equal run 16's.
      - the before-and-after table of the record of runs 19 and 20
        (``runs/19_release_1_4.rst``)
+   * - M1
+     - The bench already has sign-off's twelve runs (``workload`` to
+       ``limit``), the cap of the function check, so a 13th run for the
+       start flag without ``fe_valid``, the reset before the weight-load
+       grant or layer one's sum bit fails the function check on both
+       grades, and no release can pass.
+     - high
+     - The new cases are phases at the end of ``arith``, ``collisions``
+       and ``reset_waiting``, after their present checks, with a new
+       capture after each core reset. ``workload`` is unchanged.
+     - sign-off's ``bench`` (12 runs, 13.85 s together against 40 s) and
+       ``mutants`` on both grades in run 22; the revision 1.5 draws in the
+       verification notes, where seed 3 catches the sum bit (19) and the
+       start flag (96)
+   * - M2
+     - Bit 21 of the pass count needs 2,097,152 passes of at least 4,608
+       cycles, about 9.7 x 10^9 cycles, against 40 s for all runs. The
+       bench may not reach inside the design to preset the count, and a
+       proof cannot replace a mutant that changes ``PASSES``.
+     - medium
+     - The mutant stays listed as a survivor of a long counter, which
+       sign-off's bars allow for, with that figure as its reason.
+     - the revision 1.5 draws and the survivor table of the verification
+       notes (seed 9, 17)
+   * - M3
+     - A DRC draw checks 55 of 273 windows, weighted by each window's
+       signal wires with a floor of 1% of the busiest, so a window over
+       the extrinsic pair or the pin ring is drawn in about 1 to 2% of
+       seeds. Reaching every window would take a few hundred seeds per
+       grade at about half an hour each, and any layout change voids them.
+     - medium
+     - DRC stays sampled as in release 1.4 and is listed as open, with
+       the reason, in the README.
+     - none in this revision; the README's list of what is open
+   * - M4
+     - The block's VDD and VSS pins are M8 and M9 straps, which a map of
+       edge, layer, position and size cannot describe. A read-back that
+       holds the LEF to such a map either fails on a correct LEF or skips
+       the supplies, and the grades could ship different straps unchecked.
+     - medium
+     - The map holds one row for each supply and layer (offset, pitch,
+       width, count), the same in both grades, the PDN script takes the
+       straps from it, and the floorplan check and the LEF read-back
+       compare signal pins and straps alike.
+     - the hand-off read-back of both grades in run 22 (no fault against
+       the map); ``make test-layout-checks`` (a strap moved one M9 track
+       fails) and ``make test-backend-checks`` (a LEF pin moved one slot
+       fails)

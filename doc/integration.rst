@@ -105,8 +105,8 @@ Scan
 
 There are eight chains, ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the
 ``axi_clk`` flops and chains 1 to 7 the ``clk`` flops, spare flops included.
-In release 1.4 chain 0 has 97 flops in both grades and chains 1 to 7 have
-582 or 583 each (run 20); the chain file of each layout gives the exact
+In release 1.5 chain 0 has 95 flops in both grades and chains 1 to 7 have
+582 or 583 each (run 22); the chain file of each layout gives the exact
 lengths.
 Shift at 10 ns (100 MHz) with both clocks running and ``scan_en`` high, and
 hold ``scan_en`` low in functional operation. The hand-off file
@@ -119,19 +119,20 @@ Power
 - VDD and VSS pins are on M8 and M9 over the whole block, and the chip's
   grid must reach them there.
 - The static IR drop inside the block is budgeted at 2% of the supply on
-  each rail, measured from the M9 pins. In release 1.4 (run 20) the
-  1.1 GHz grade gave 0.84% on VDD and 1.10% on VSS (7.7 mV), with every
+  each rail, measured from the M9 pins. In release 1.5 (run 22) the
+  1.1 GHz grade gave 1.00% on VDD and 1.14% on VSS (8.0 mV), with every
   256x128 macro taken as 4 mW and the 64x256 as 2 mW, and the 1.25 GHz
-  grade gave 1.06% on VDD and 1.30% on VSS (9.1 mV), with 4.6 and 2.3 mW. The drops of the levels add, so
+  grade gave 1.04% on VDD and 1.30% on VSS (9.1 mV), with 4.6 and 2.3 mW.
+  The drops of the levels add, so
   the chip's grid must hold its own drop to the pins within the chip's
   budget less the block's 2%.
-- Power at the sustained workload, at TT, is 39.24 mW at 1.1 GHz and
-  45.16 mW at 1.25 GHz in release 1.4 (run 20), against 59.5 and 68.2 mW
-  in release 1.3. Of it, 27.49 and 31.47 mW are in the SRAM
-  macros (their views' power plus the specification's active power). The
-  macro figures come from their typical views and the stated macro power,
-  so the totals are estimates. Size the chip's supply for release 1.3's
-  figures wherever either release may be placed.
+- Power at the sustained workload, at TT, is 39.35 mW at 1.1 GHz and
+  45.41 mW at 1.25 GHz in release 1.5 (run 22), against 59.5 and 68.2 mW
+  in release 1.3. Of it, 27.49 and 31.47 mW are in the SRAM macros (their
+  views' power plus the specification's active power). The macro figures
+  come from their typical views and the stated macro power, so the totals
+  are estimates. Size the chip's supply for release 1.3's figures wherever
+  a release before 1.4 may be placed.
 
 Hand-off views
 --------------
@@ -189,11 +190,11 @@ file names, in its own folder.
    * - ``nnd``, 1.1 GHz
      - 909 / 1,818 ps
      - ``build/nnd/handoff/``
-     - 1.0 to 1.4
+     - 1.0 to 1.5
    * - ``nnd_1250``, 1.25 GHz
      - 800 / 1,600 ps
      - ``build/nnd_1250/handoff/``
-     - 1.1 to 1.4
+     - 1.1 to 1.5
 
 The outline, the ports, the place, layer and shape of every pin, the
 supply pins, the macros and their placement, the modes, the port budgets
@@ -222,10 +223,13 @@ clean folder, and keep its views apart from those of other releases.
    * - Release
      - Commit and run
      - Levels and views
-   * - 1.4
-     - 471000f, run 20
+   * - 1.5
+     - edc0957, run 22
      - ``nnd`` and ``nnd_1250``, in ``build/nnd/handoff/`` and
        ``build/nnd_1250/handoff/``
+   * - 1.4
+     - 471000f, run 20
+     - ``nnd`` and ``nnd_1250``
    * - 1.3
      - 095c7d9, run 18
      - ``nnd``, ``nnd_1250``, ``nnd_eco2`` and ``nnd_1250_eco2``, in
@@ -239,6 +243,31 @@ clean folder, and keep its views apart from those of other releases.
    * - 1.0
      - ea1dcc3, run 10
      - ``nnd``
+
+Release 1.5
+-----------
+
+Release 1.5 places every pin from the pin map (Outline and pins) and is
+otherwise release 1.4. Against release 1.4:
+
+- Every signal pin has a new place inside its edge region, the same in
+  both grades, and the LEF of each grade changes with it. Ports, edges,
+  layers, pin shapes, the outline, the M8 and M9 supply straps, the
+  macros and their places, the modes and the port budgets are unchanged.
+  The chip's routing to the block must follow the 1.5 LEF, and from this
+  release it serves both grades.
+- The RTL and the registers are release 1.4's. The netlist, SPEF, GDS,
+  timing arcs and scan chains are new, since both grades were laid out
+  again. Take the scan chain file with its netlist.
+- Power at the workload is 39.35 mW at 1.1 GHz and 45.41 mW at 1.25 GHz
+  (run 22), against 39.24 and 45.16 mW. The static IR drop is 1.14% and
+  1.30% on the worst rail.
+- ``nnd_spares.tsv`` is written again: 368 cells in 23 groups at 1.1 GHz
+  and 336 cells in 21 groups at 1.25 GHz, by the rules of release 1.4.
+
+To build a release, check out its commit and run ``make signoff`` in a
+clean build folder. Releases 1.4 to 1.0 are commits 471000f, 095c7d9,
+fb6a05a, 4bc8872 and ea1dcc3, and each builds its own levels.
 
 Release 1.4
 -----------
