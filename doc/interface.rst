@@ -128,20 +128,24 @@ consecutive cycles. A cycle with ``fe_valid`` low carries nothing, and
 
 Each sample slot (0 and 1) is FREE, CAPTURING or FULL. A sector start takes
 the lowest FREE slot and makes it CAPTURING. The slot is FULL after its
-2,304th beat. Beats after that and before the next sector start are
-ignored.
+2,304th beat. A beat's effect on the slot states, ``CAUSE`` and ``SECTORS``
+shows from the ``clk`` edge after the one that takes it. Beats after that
+and before the next sector start are ignored.
 
 Extrinsic port
 --------------
 
 The decoder sends frames of 256 beats in the order in which passes will use
-them. The block holds two frames. A frame is complete after its 256th beat.
+them. The block holds two frames. A frame is complete, and counted in
+``STATUS[7:6]``, from the ``clk`` edge after its 256th beat.
 ``ext_ready`` is high when the extrinsic enable (``CTRL.EXT_ENABLE``) is set,
 the core is out of reset and fewer than 512 beats are held, that is, fewer
-than two complete frames. A frame is held from its first beat until the end
-of the pass that reads it. With 511 beats held and no beat offered,
-``ext_ready`` may drop for one cycle, which loses no beat and no rate. Frames carry no marker, so the decoder's sender
-must be reset with ``rst_n`` and must start each frame at its beat 0.
+than two complete frames, and follows a change of these conditions by the
+next ``clk`` edge. A frame is held from its first beat until the end of the
+pass that reads it. When an edge takes no beat and leaves 511 held,
+``ext_ready`` may be low for the next cycle, which loses no beat and no
+rate. Frames carry no marker, so the decoder's sender must be reset with
+``rst_n`` and must start each frame at its beat 0.
 
 LLR port
 --------
@@ -160,18 +164,22 @@ The slave serves one transfer at a time. It raises ``awready`` and
 can take a read. A write and a read that are both valid in the same cycle
 are served write first. An address or data phase alone is not taken, and a
 valid read is served meanwhile. Address bits 1:0 are ignored.
-``bresp`` and ``rresp`` are OKAY (0) or SLVERR (2). A transfer completes
-within 64 ``axi_clk`` cycles of its acceptance, weight-store accesses
-included. ``awready``, ``wready`` and ``arready`` stay low while a transfer
-or its response is pending, while the AXI reset is active, and while the
-slave sees the core in reset.
+``bresp`` and ``rresp`` are OKAY (0) or SLVERR (2). A read answered SLVERR
+returns 0. The response of a transfer is offered within 64 ``axi_clk``
+cycles of its acceptance, weight-store accesses included. ``awready``,
+``wready`` and ``arready`` stay low while a transfer or its response is
+pending, while the AXI reset is active, and while the slave sees the core
+in reset. A write with both valids, or a read, is taken within 2
+``axi_clk`` cycles once no transfer or response is pending and the slave
+sees neither reset.
 
 Registers
 ---------
 
 Byte addresses. Reserved bits read 0 and ignore writes. Register writes
 use byte lane 0 only when ``wstrb[0]`` is set, except ``COMMAND``, which acts
-on every write. Every register resets with the core reset.
+on every write and takes all its fields from ``wdata``, whatever ``wstrb``.
+Every register resets with the core reset.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +203,8 @@ on every write. Every register resets with the core reset.
      - [1:0] slot 0 state, [3:2] slot 1 state (0 FREE, 1 CAPTURING,
        2 FULL), [5:4] command queue depth (0 to 2), [7:6] complete
        extrinsic frames held (0 to 2), [8] a pass is active (from its weight
-       load until its last LLR), [9] a weight load is in progress
+       load until its last LLR), [9] a weight load is in progress (at most 7
+       ``clk`` cycles from the pass start)
    * - 0x00C
      - ``CAUSE``
      - RW1C
@@ -383,9 +392,9 @@ The entry at the head starts a pass when all of these hold:
 The pass starts within 4 ``clk`` cycles of its conditions holding. It
 then reads the four rows of its weight set into the weight registers, reads its slot and, without ``FIRST``, the oldest frame, and
 emits its LLRs. The first LLR comes at most 20 ``clk`` cycles after the
-pass's first sample or extrinsic read, and the next pass's first LLR comes
-at most 46 cycles after the previous pass's last one when its conditions
-already hold. At the edge where ``llr_last`` appears on the port, the oldest frame is
+pass's first sample or extrinsic read. A pass's first LLR comes at most 46
+cycles after its conditions hold, which for a pass waiting behind another
+is the previous pass's last LLR. At the edge where ``llr_last`` appears on the port, the oldest frame is
 freed if the pass read it, the slot becomes FREE if ``RELEASE`` was set,
 ``PASS_DONE`` is set and ``PASSES`` counts up.
 
@@ -457,17 +466,17 @@ Counting the first rising ``clk`` edge at which ``rst_n`` is low as edge 1:
 A core reset clears the slots, the command queue (whose queued limits
 are dropped with their entries), the pass limit, the extrinsic
 frames, the registers and the pipeline. The weight registers keep their contents, which
-no port shows, and are loaded again at the next pass start. SRAM contents survive. A
-pass in flight stops without ``llr_last``, and ``llr_valid`` is low after
-edge 7. After the reset, ``ext_ready`` stays low until software sets
+no port shows, and are loaded again at the next pass start. SRAM contents
+survive. A pass in flight runs on up to edge 6, with ``llr_last`` if its
+position 4607 comes by then, and ``llr_valid`` is low after edge 7. After the reset, ``ext_ready`` stays low until software sets
 ``EXT_ENABLE``. Front-end beats, sector starts included, are ignored until
 the core leaves reset, at most 8 ``clk`` cycles after ``rst_n`` rises, and
 then until the next sector start.
 A transfer that the slave has accepted but the core has not yet carried out
 answers SLVERR and has no effect. A transfer that the core has carried out
-answers as usual. The slave takes transfers again no earlier than the first
-``axi_clk`` edge after the core leaves reset, which is at most 8 ``clk``
-cycles after ``rst_n`` rises.
+answers as usual. The slave is free again from the first ``axi_clk`` edge
+after the core leaves reset, which is at most 8 ``clk`` cycles after
+``rst_n`` rises.
 
 Counting the first ``axi_clk`` edge at which ``axi_rst_n`` is low as edge 1,
 the slave takes no transfer at edge 4 or later while the reset lasts. An
