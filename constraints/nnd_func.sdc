@@ -94,8 +94,16 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 # The synchronizer samples rst_n with no timed relation to clk, so there is no hold check.
 set_false_path -hold -from [get_ports rst_n]
 
-# axi_rst_n is asynchronous at the port and reaches only the first stage of its
+# axi_rst_n is asynchronous at the port and reaches the first stage of its
 # synchronizer, so the wire there is bounded to one axi_clk period.
 set_max_delay -ignore_clock_latency $axi_clk_period -from [get_ports axi_rst_n]
-# The synchronizer samples axi_rst_n with no timed relation to axi_clk, so there is no hold check.
+# The registers of bvalid, rvalid and irq take the reset's assertion straight
+# from the port, so that these outputs are low from its first edge. An
+# assertion inside a register's setup and hold window can leave it unresolved
+# for part of a cycle while the master is in reset, and the register is low at
+# the next edge either way. Their wires get the synchronizer's bound.
+set response_registers [get_cells {u_axi_slave.s_axi_bvalid* u_axi_slave.s_axi_rvalid* u_axi_slave.irq*}]
+set_max_delay -ignore_clock_latency $axi_clk_period -from [get_ports axi_rst_n] -to $response_registers
+# Every register that samples axi_rst_n does so with no timed relation to
+# axi_clk, so there is no hold check.
 set_false_path -hold -from [get_ports axi_rst_n]

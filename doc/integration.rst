@@ -91,6 +91,11 @@ Resets
 - After a core reset, software must set ``CTRL.EXT_ENABLE`` before the
   decoder can send extrinsics.
 - The AXI4-Lite master must drop its valids while ``axi_rst_n`` is low.
+- ``bvalid``, ``rvalid`` and ``irq`` are cleared by ``axi_rst_n`` at the
+  first ``axi_clk`` edge that samples it low, with no synchronizer between.
+  A fall inside their registers' setup and hold window can leave these
+  three outputs unresolved for part of that cycle. They are low from the
+  next edge either way.
 
 Software
 --------

@@ -483,9 +483,11 @@ the slave takes no transfer at edge 4 or later while the reset lasts. An
 AXI reset returns the slave to idle and drops any transfer in flight,
 and any response still waiting for ``bready`` or ``rready``, with no
 response. A transfer that the core has not yet carried out has no effect.
-``irq`` is low during the AXI reset. The slave sees ``axi_rst_n`` through a
-two-stage synchronizer, so a master must drop its valids while it holds
-the reset, as AXI requires. The first transfer after the reset is taken at
+``bvalid``, ``rvalid`` and ``irq`` are low from the first ``axi_clk`` edge of
+the AXI reset, and ``irq`` follows ``CAUSE`` and ``IRQ_ENABLE`` again from the
+third ``axi_clk`` edge after ``axi_rst_n`` rises. The readies see
+``axi_rst_n`` through a two-stage synchronizer, so a master must drop its
+valids while it holds the reset, as AXI requires. The first transfer after the reset is taken at
 the fourth ``axi_clk`` edge after ``axi_rst_n`` rises. The core keeps
 running.
 

@@ -209,6 +209,18 @@ A waiting weight-store write therefore can't land after the slave has
 answered SLVERR. A clock gate's enable includes its domain's reset, so
 every gated flop with a reset is clocked during reset.
 
+The AXI synchronizer has two stages, so its output comes two edges after
+the port. AXI wants ``bvalid`` and ``rvalid`` low during reset, and the
+interface wants them and ``irq`` low from the first ``axi_clk`` edge of an
+AXI reset, so these three registers are also cleared by ``axi_rst_n``
+straight from the port. Only the assertion acts there. At the release the
+synchronizer still clears them for two more edges, so their inputs don't
+change with it. An assertion inside a register's setup and hold window can
+leave it unresolved for part of a cycle while the master is in reset, and
+it is low at the next edge either way. The constraints bound these wires
+as they bound the synchronizer's, and sign-off lists the crossing with
+that reason.
+
 Modes
 -----
 

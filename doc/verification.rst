@@ -62,7 +62,15 @@ Bench runs
      - ``axi_rst_n`` alone, the same way. Then a read and a write that the
        master withdraws with the reset, in the cycle after the slave raised
        ``arready`` or ``awready``. Neither may be answered or take effect.
-       ``irq`` must be low from edge 4 of every AXI reset.
+       Then six resets that fall while a write response, a read response or
+       a write response with ``irq`` high is held with ``bready`` and
+       ``rready`` low, three in each half of an ``axi_clk`` cycle. The
+       master keeps its valids low and raises both readies after edge 1.
+       No held response may be handed over or offered again. In every AXI
+       reset ``bvalid``, ``rvalid`` and ``irq`` must be low after edge 1,
+       and ``irq`` must stay low up to the third ``axi_clk`` edge after the
+       release and follow ``CAUSE`` and ``IRQ_ENABLE`` from it. A transfer
+       may still be taken at edges 1 to 3.
    * - ``reset_waiting``
      - Each reset alone while a weight-store read, a weight-store write or
        a command write waits behind a weight load. From revision 1.5, core
@@ -935,10 +943,16 @@ Not tested
   outside for the bit staying set and ``irq`` not falling at the sampled
   offsets. A one-cycle dip between ``axi_clk`` edges would not be seen.
 - A pass whose last LLR falls between edges 1 and 6 of a core reset. The
-  interface clears the core at edge 7 and holds ``llr_valid`` low only
-  after it, and the RTL emits such a pass whole, with ``llr_last``. The
-  bench's monitor, held as it was, takes every pass that runs at edge 1 as
-  stopped and fails on its ``llr_last``. Only the new phase of
-  ``reset_waiting`` reaches this window, and it states the RTL's reading
-  for its own resets. The interface could say which pass counts as in
-  flight.
+  interface lets such a pass run on to edge 6 with ``llr_last``, and the
+  RTL does so. The bench's monitor, held as it was, takes every pass that
+  runs at edge 1 as stopped and fails on its ``llr_last``, so only the
+  phase of ``reset_waiting`` that reaches this window judges it.
+- A response handshake at edge 1 of an AXI reset. The phase of
+  ``axi_reset`` raises ``bready`` and ``rready`` only after edge 1.
+- A response that appears early after an AXI reset is caught only ahead of
+  ``axi_clk`` edges, by the check that every response has a transfer
+  outstanding.
+- An ``axi_rst_n`` fall inside the setup and hold window of the
+  ``bvalid``, ``rvalid`` and ``irq`` registers. A zero-delay simulation
+  can't show the unresolved output, so the plan's argument (section Clocks
+  and resets) stands alone.

@@ -462,6 +462,7 @@ module nnd #(
   nnd_axi_slave u_axi_slave (
     .axi_clk         (axi_clk),
     .axi_reset       (axi_reset),
+    .axi_rst_n       (axi_rst_n),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
     .s_axi_awaddr    (s_axi_awaddr),

@@ -2,6 +2,7 @@
 module nnd_axi_slave (
   input  logic        axi_clk,
   input  logic        axi_reset,
+  input  logic        axi_rst_n,    // the asynchronous port, for bvalid, rvalid and irq only
 
   // AXI4-LITE
   input  logic        s_axi_awvalid,
@@ -52,6 +53,14 @@ module nnd_axi_slave (
   logic failed;
   logic write_error;
   logic read_error;
+  logic response_reset;
+
+  // RESPONSE RESET
+  // bvalid, rvalid and irq must be low from the first edge that samples the
+  // AXI reset, so their registers also take the port itself. Only its
+  // assertion counts there: at its release the synchronized reset still holds
+  // them low for two more edges, so the release changes none of their inputs.
+  assign response_reset = axi_reset || !axi_rst_n;
 
   // CORE RESET VIEW
   always_ff @(posedge axi_clk)
@@ -127,31 +136,37 @@ module nnd_axi_slave (
   assign s_axi_bresp = write_error ? SLVERR : OKAY;
 
   always_ff @(posedge axi_clk) begin
-    if (axi_reset) begin
+    if (response_reset)
       s_axi_bvalid <= 1'b0;
-      write_error <= 1'b0;
-    end else if (finished && req_write) begin
+    else if (finished && req_write)
       s_axi_bvalid <= 1'b1;
-      write_error <= failed;
-    end else if (s_axi_bready) begin
+    else if (s_axi_bready)
       s_axi_bvalid <= 1'b0;
-    end
   end
+
+  always_ff @(posedge axi_clk)
+    if (axi_reset)
+      write_error <= 1'b0;
+    else if (finished && req_write)
+      write_error <= failed;
 
   // READ RESPONSE
   assign s_axi_rresp = read_error ? SLVERR : OKAY;
 
   always_ff @(posedge axi_clk) begin
-    if (axi_reset) begin
+    if (response_reset)
       s_axi_rvalid <= 1'b0;
-      read_error <= 1'b0;
-    end else if (finished && !req_write) begin
+    else if (finished && !req_write)
       s_axi_rvalid <= 1'b1;
-      read_error <= failed;
-    end else if (s_axi_rready) begin
+    else if (s_axi_rready)
       s_axi_rvalid <= 1'b0;
-    end
   end
+
+  always_ff @(posedge axi_clk)
+    if (axi_reset)
+      read_error <= 1'b0;
+    else if (finished && !req_write)
+      read_error <= failed;
 
   always_ff @(posedge axi_clk)
     if (finished && !req_write)
@@ -159,7 +174,7 @@ module nnd_axi_slave (
 
   // INTERRUPT
   always_ff @(posedge axi_clk)
-    if (axi_reset)
+    if (response_reset)
       irq <= 1'b0;
     else
       irq <= irq_level;

@@ -30,6 +30,12 @@ name = "fakeram7_64x256"
 model = ["models/nnd_memory_trace.sv", "models/fakeram7_64x256.sv"]
 
 [[crossing]]
+scheme = "other"
+from = ["axi_rst_n"]
+to = ["u_axi_slave.s_axi_bvalid", "u_axi_slave.s_axi_rvalid", "u_axi_slave.irq"]
+reason = "these registers take the assertion of axi_rst_n straight from the port, so that bvalid, rvalid and irq are low from the first axi_clk edge of an AXI reset; at the release the synchronizer still clears them for two edges, so only an assertion can meet their setup and hold window, and it leaves them unresolved for part of a cycle while the master is in reset and low from the next edge; the bench's axi_reset run checks the edges"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "axi_rst_n"]
 reason = "asynchronous reset inputs, each synchronized in its own domain by nnd_reset_sync"

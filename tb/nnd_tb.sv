@@ -50,7 +50,7 @@ module nnd_tb;
   localparam int FRAME_FREE_EARLY = 64;     // a frame may be freed this many LLRs before the end
   localparam int CORE_RELEASE_LIMIT = 16;   // rst_n rising to the first AXI transfer taken
   localparam int AXI_RELEASE_LIMIT = 12;    // axi_rst_n rising to the first AXI transfer taken
-  localparam int AXI_RESET_GRACE = 6;       // AXI edges 1 to 3 of an AXI reset may still hand over
+  localparam int AXI_RESET_GRACE = 6;       // AXI edges 1 to 3 of an AXI reset may still take a transfer
 
   // CLOCKS
   real    period_ns = 0.909;
@@ -321,6 +321,7 @@ module nnd_tb;
   bit     axi_reset_on = 0;
   longint axi_edge1 = -1000;
   longint axi_release_edge = -1000;
+  longint axi_irq_edge = -1000;      // irq follows CAUSE and IRQ_ENABLE again from this edge
   longint axi_take_deadline = -1;
 
   // PASS MONITOR STATE
@@ -633,12 +634,17 @@ module nnd_tb;
   function automatic void monitor_axi();
     longint next_edge = cycle + 1;
     bit readies_forbidden;
-    bit responses_forbidden;
+    bit responses_forbidden = axi_reset_on && cycle >= axi_edge1;
     bit aw_taken = s_axi_awvalid && s_axi_awready === 1'b1;
     bit w_taken = s_axi_wvalid && s_axi_wready === 1'b1;
     bit ar_taken = s_axi_arvalid && s_axi_arready === 1'b1;
     bit b_taken = s_axi_bvalid === 1'b1 && s_axi_bready;
     bit r_taken = s_axi_rvalid === 1'b1 && s_axi_rready;
+
+    // The response valids are judged at every clk edge from AXI edge 1 on,
+    // not only ahead of the axi_clk edges.
+    if (checks_armed && responses_forbidden && (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1))
+      fail($sformatf("%s high after edge 1 of an AXI reset", s_axi_bvalid === 1'b1 ? "bvalid" : "rvalid"));
 
     // Nothing is judged before the first reset has acted.
     if (!axi_edge(next_edge) || !checks_armed)
@@ -654,8 +660,8 @@ module nnd_tb;
     // Reset windows
     readies_forbidden = (core_reset_on && next_edge > core_axi_cutoff)
                         || (axi_reset_on && next_edge >= axi_edge1 + AXI_RESET_GRACE);
-    responses_forbidden = axi_reset_on && next_edge >= axi_edge1 + AXI_RESET_GRACE;
-    if (axi_reset_on && next_edge >= axi_edge1 + AXI_RESET_GRACE) begin
+    // A transfer taken at edges 1 to 3 is dropped with the rest.
+    if (responses_forbidden) begin
       write_pending = 0;
       read_pending = 0;
       b_waiting = 0;
@@ -665,8 +671,6 @@ module nnd_tb;
       fail($sformatf("AXI ready high before clk edge %0d of %s reset",
                      next_edge - (core_reset_on ? core_edge1 : axi_edge1) + 1,
                      core_reset_on ? string'("a core") : string'("an AXI")));
-    if (responses_forbidden && (s_axi_bvalid || s_axi_rvalid))
-      fail("AXI response valid during an AXI reset");
 
     // One transfer at a time
     if (checks_armed && s_axi_awready !== s_axi_wready)
@@ -753,15 +757,18 @@ module nnd_tb;
   function automatic void monitor_irq();
     bit known_high = |(cause_pred & irq_enable_pred & ~cause_uncertain);
     bit known_low = ((cause_pred | cause_uncertain) & irq_enable_pred) == 0;
+    bit held_low = cycle >= axi_edge1 && (axi_reset_on || cycle < axi_irq_edge);
     if (!checks_armed)
       return;
     if ($isunknown(irq)) begin
       fail("irq unknown");
       return;
     end
-    if (axi_reset_on && cycle >= axi_edge1 + AXI_RESET_GRACE && irq)
-      fail("irq high during an AXI reset");
-    if (cycle <= irq_settle_until || core_reset_on || axi_reset_on || cycle <= axi_release_edge + IRQ_SETTLE
+    // AXI reset: low after edge 1, and until the third axi_clk edge after the release
+    if (held_low && irq)
+      fail(axi_reset_on ? string'("irq high after edge 1 of an AXI reset")
+                        : string'("irq high before the third axi_clk edge after an AXI reset"));
+    if (cycle <= irq_settle_until || core_reset_on || axi_reset_on || cycle < axi_irq_edge
         || cycle <= core_release_edge + IRQ_SETTLE)
       return;
     if (known_high && !irq)
@@ -801,6 +808,7 @@ module nnd_tb;
   bit          write_drop_armed = 0;   // an AXI reset drops what is in flight
   bit          read_drop_armed = 0;
   bit          valids_withdrawn = 0;   // the master holds the AXI reset and abandons what it presents
+  bit          responses_held = 0;     // bready and rready low, whatever ready_random
 
   function automatic int new_id();
     int id = next_id % MAX_IDS;
@@ -929,7 +937,10 @@ module nnd_tb;
       end
       s_axi_awvalid = presenting;
       s_axi_wvalid = presenting;
-      s_axi_bready = ready_random ? next_random() % 4 != 0 : 1'b1;
+      if (responses_held)
+        s_axi_bready = 1'b0;
+      else
+        s_axi_bready = ready_random ? next_random() % 4 != 0 : 1'b1;
     end
   end
 
@@ -973,7 +984,10 @@ module nnd_tb;
         presenting = 1;
       end
       s_axi_arvalid = presenting;
-      s_axi_rready = ready_random ? next_random() % 4 != 0 : 1'b1;
+      if (responses_held)
+        s_axi_rready = 1'b0;
+      else
+        s_axi_rready = ready_random ? next_random() % 4 != 0 : 1'b1;
     end
   end
 
@@ -1279,6 +1293,14 @@ module nnd_tb;
     core_reset_release();
   endtask
 
+  // The third axi_clk edge after a release at the coming clk edge.
+  function automatic longint third_axi_edge();
+    longint edge_number = cycle + 1;
+    while (!axi_edge(edge_number))
+      edge_number++;
+    return edge_number + 4;
+  endfunction
+
   task automatic axi_reset_assert();
     axi_edge1 = cycle + 1;
     while (!axi_edge(axi_edge1))
@@ -1292,6 +1314,7 @@ module nnd_tb;
   task automatic axi_reset_release();
     axi_rst_n = 1'b1;
     axi_release_edge = cycle + 1;
+    axi_irq_edge = third_axi_edge();
     axi_reset_on = 0;
     if (s_axi_awvalid || s_axi_arvalid)
       axi_take_deadline = axi_release_edge + AXI_RELEASE_LIMIT;
@@ -1352,6 +1375,7 @@ module nnd_tb;
     axi_reset_on = 0;
     core_reset_release();
     axi_release_edge = cycle + 1;
+    axi_irq_edge = third_axi_edge();
     steps(12);
   endtask
 
@@ -1924,6 +1948,87 @@ module nnd_tb;
       read_check(IRQ_ENABLE, 6'h3F);
     end
     check_status("after the withdrawn transfers");
+
+    responses_across_axi_reset();
+  endtask
+
+  // RESPONSES ACROSS AN AXI RESET
+  // A write response, a read response, and a write response with irq high
+  // are held with bready and rready low when axi_rst_n falls, once before
+  // and once after the clk edge between two axi_clk edges. The master keeps
+  // its valids low and raises both readies after edge 1, which AXI allows
+  // during a reset. The monitors judge the valids and irq in every cycle.
+  localparam int HELD_WRITE = 0;
+  localparam int HELD_READ = 1;
+  localparam int HELD_IRQ = 2;
+
+  task automatic responses_across_axi_reset();
+    string held_names [3] = '{"write response", "read response", "write response and irq"};
+    for (int late = 0; late < 2; late++)
+      for (int held = 0; held < 3; held++) begin
+        int id;
+        longint deadline;
+        bit response_up;
+        phase = $sformatf("AXI reset in the %s half of an axi_clk cycle with a %s held",
+                          late ? string'("second") : string'("first"), held_names[held]);
+
+        // Cause and enable
+        if (held == HELD_WRITE)
+          clear_cause(7'h7F);
+        if (held != HELD_READ)
+          write_okay(IRQ_ENABLE, 0);
+        if (held == HELD_IRQ)
+          send_sector(3 + late);
+
+        // Response held
+        responses_held = 1;
+        id = held == HELD_READ ? post_read(ID) : post_write(IRQ_ENABLE, 32'h3);
+        deadline = cycle + RESPONSE_LIMIT + 8;
+        do begin
+          step();
+          response_up = (held == HELD_READ ? s_axi_rvalid : s_axi_bvalid) === 1'b1;
+        end while (!response_up && cycle < deadline);
+        if (!response_up) begin
+          fail("no response to hold");
+          responses_held = 0;
+          wait_done(id, 200);
+          continue;
+        end
+
+        // The engine drops a write whose response is lost, so its effect is
+        // entered here. A write whose response is offered has been carried out.
+        if (held != HELD_READ) begin
+          irq_enable_pred = 7'h3;
+          irq_changed();
+        end
+        steps(IRQ_SETTLE);
+        if (held == HELD_IRQ && irq !== 1'b1)
+          fail($sformatf("irq low with CAUSE %b and IRQ_ENABLE 3 before the reset", cause_pred));
+
+        // Reset with the readies high
+        while (axi_edge(cycle) == late)
+          step();
+        if ((held == HELD_READ ? s_axi_rvalid : s_axi_bvalid) !== 1'b1)
+          fail("the held response fell before the reset");
+        axi_reset_assert();
+        responses_held = 0;
+        steps(16);
+        axi_reset_release();
+        while (cycle < axi_irq_edge)
+          step();
+        if (held == HELD_IRQ && irq !== 1'b1)
+          fail("irq not high again at the third axi_clk edge after the release");
+        steps(20);
+
+        // Outcome
+        wait_done(id, 100);
+        if (!dropped_flag[id])
+          fail($sformatf("the %s held at the reset was handed over", held == HELD_READ
+                         ? string'("read response") : string'("write response")));
+        if (held != HELD_READ)
+          read_check(IRQ_ENABLE, 3);
+      end
+    check_status("after the held responses");
   endtask
 
   // PASS TRIGGER
