@@ -305,6 +305,24 @@ tree and propagated clocks after it. Area is the standard-cell area without fill
      - 0
      - 0
      - 3,713 / 3,789
+   * - 23 AXI reset mend, ``nnd`` and ``nnd_1250``
+     - f9b9021
+     - layout and timing groups of sign-off, passed, then ``--record``
+     - +27.3 / +17.6
+     - 0
+     - +6.8 / +7.1
+     - 0
+     - 0
+     - 3,744 / 3,820
+   * - 24 release 1.6, ``nnd`` and ``nnd_1250``
+     - b4aad57
+     - sign-off with ``--release``, SIGNOFF PASS
+     - +27.3 / +17.6
+     - 0
+     - +6.8 / +7.1
+     - 0
+     - 0
+     - 3,744 / 3,820
 
 Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``03_backend_bringup.rst``, ``04_first_signoff.rst``,
@@ -314,6 +332,7 @@ Records: ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``12_grade_mapping.rst``, ``13_release_1_1.rst``, ``14_eco1_attempts.rst``,
 ``15_release_1_2.rst``, ``16_release_1_3.rst``, ``17_eco2.rst``,
 ``18_eco2_closed.rst``, ``19_release_1_4.rst`` (runs 19 and 20),
-``21_release_1_5.rst`` (runs 21 and 22).
+``21_release_1_5.rst`` (runs 21 and 22), ``23_release_1_6.rst`` (runs 23
+and 24).
 ``signoff.csv`` holds the figures of the last recorded sign-off of each of
 the two levels, which sign-off's ``record`` check compares against.
