@@ -228,10 +228,13 @@ clean folder, and keep its views apart from those of other releases.
    * - Release
      - Commit and run
      - Levels and views
-   * - 1.5
-     - edc0957, run 22
+   * - 1.6
+     - b4aad57, run 24
      - ``nnd`` and ``nnd_1250``, in ``build/nnd/handoff/`` and
        ``build/nnd_1250/handoff/``
+   * - 1.5
+     - edc0957, run 22
+     - ``nnd`` and ``nnd_1250``
    * - 1.4
      - 471000f, run 20
      - ``nnd`` and ``nnd_1250``
@@ -248,6 +251,36 @@ clean folder, and keep its views apart from those of other releases.
    * - 1.0
      - ea1dcc3, run 10
      - ``nnd``
+
+Release 1.6
+-----------
+
+Release 1.6 mends the AXI reset of the slave's responses and is otherwise
+release 1.5. Against release 1.5:
+
+- ``bvalid``, ``rvalid`` and ``irq`` are low from the first ``axi_clk``
+  edge that samples ``axi_rst_n`` low, where they fell two edges later
+  before. A response pending at the reset is never offered, even to a
+  master that raises ``bready`` or ``rready`` during its reset. ``irq``
+  follows ``CAUSE`` and ``IRQ_ENABLE`` again from the third ``axi_clk``
+  edge after the release, as before (interface specification, section
+  Resets).
+- ``axi_rst_n`` now also reaches those three registers, under a bound of
+  its own in the constraints and in the hand-off SDC files.
+- Ports, pin places and shapes, the outline, the supply straps, the
+  macros and their places, the modes and the port budgets are unchanged.
+  The netlist, SPEF, GDS, LEF, timing views and scan chains are written
+  again, since both grades were laid out again. Take the
+  scan chain file with its netlist.
+- Power at the workload is 39.28 mW at 1.1 GHz and 45.32 mW at
+  1.25 GHz (run 24), against 39.35 and 45.41 mW. The static IR drop is
+  1.09% and 1.25% on the worst rail.
+- ``nnd_spares.tsv`` is written again: 352 cells in 22 groups at 1.1 GHz
+  and 368 cells in 23 groups at 1.25 GHz, by the rules of release 1.4.
+
+To build a release, check out its commit and run ``make signoff`` in a
+clean build folder. Releases 1.5 to 1.0 are commits edc0957, 471000f,
+095c7d9, fb6a05a, 4bc8872 and ea1dcc3, and each builds its own levels.
 
 Release 1.5
 -----------
@@ -269,10 +302,6 @@ otherwise release 1.4. Against release 1.4:
   1.30% on the worst rail.
 - ``nnd_spares.tsv`` is written again: 368 cells in 23 groups at 1.1 GHz
   and 336 cells in 21 groups at 1.25 GHz, by the rules of release 1.4.
-
-To build a release, check out its commit and run ``make signoff`` in a
-clean build folder. Releases 1.4 to 1.0 are commits 471000f, 095c7d9,
-fb6a05a, 4bc8872 and ea1dcc3, and each builds its own levels.
 
 Release 1.4
 -----------
