@@ -18,7 +18,9 @@ RTL of both grades, which now holds ``CAUSE[6]`` ``LLR_CLIPPED``.
 
 Revision 1.5 adds three phases at the end of ``arith``, ``collisions`` and
 ``reset_waiting`` (section Revision 1.5 bench). The RTL is that of release
-1.4, and every earlier run and check is kept as it was.
+1.4, and every earlier run and check is kept as it was. Release 1.6 adds a
+phase at the end of ``axi_reset`` and holds ``bvalid``, ``rvalid`` and
+``irq`` low from edge 1 of every AXI reset (Bench runs).
 
 Reference model and vectors
 ---------------------------
