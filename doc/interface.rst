@@ -142,10 +142,10 @@ them. The block holds two frames. A frame is complete, and counted in
 the core is out of reset and fewer than 512 beats are held, that is, fewer
 than two complete frames, and follows a change of these conditions by the
 next ``clk`` edge. A frame is held from its first beat until the end of the
-pass that reads it. When an edge takes no beat and leaves 511 held,
-``ext_ready`` may be low for the next cycle, which loses no beat and no
-rate. Frames carry no marker, so the decoder's sender must be reset with
-``rst_n`` and must start each frame at its beat 0.
+pass that reads it. When an edge at which ``ext_ready`` is high takes no
+beat and leaves 511 held, ``ext_ready`` may be low for the next cycle,
+which loses no beat and no rate. Frames carry no marker, so the decoder's
+sender must be reset with ``rst_n`` and must start each frame at its beat 0.
 
 LLR port
 --------
